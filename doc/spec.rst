@@ -1,0 +1,437 @@
+Skoll-WARP specification
+========================
+
+Skoll-WARP pre-distorts the left and right eye frames of a headset for its lens.
+Each output pixel of each color channel is taken from a source coordinate that a
+lens mesh gives, and filtered from the source frame by a separable Catmull-Rom
+bicubic filter. The output goes to the display compressor as 8x8 blocks.
+
+The design is one hardened partition, the warp slice (``warp_slice``), placed eight
+times around a vertical spine. The spine is the top level (``skoll_warp``). The
+target is ASAP7 at 1.1 GHz (909 ps) at the SS corner (0.63 V, 100 C), with hold
+also checked at FF.
+
+Ports and registers are specified in the Skoll-WARP interface specification.
+The findings of the plan review and their tests are in the Skoll-WARP design
+review table.
+
+Frames and strips
+-----------------
+
+Each eye has a 2880 x 2880 output frame and a 2880 x 2880 source frame. Output
+and source pixels are 30-bit RGB, 10 bits a channel (red in bits 9:0, green in
+19:10, blue in 29:20).
+
+Eight slices share the work, four per eye. Slice ``u_slice_l<s>`` and
+``u_slice_r<s>`` own strip ``s`` (0 to 3) of the left and right eye, the columns
+720 s to 720 s + 719. The slice reads its eye and strip from its ``slice_id``
+pins (eye = ``slice_id[2]``, 0 left and 1 right, strip = ``slice_id[1:0]``), which
+the top ties off, so one master serves all eight.
+
+A slice walks its strip in bands of 8 lines (360 bands a frame) and, inside a
+band, in 8x8 blocks from left to right (90 blocks a band). Pixels inside a block
+are in raster order. Blocks are numbered in the frame as ``n = 90 band + column``.
+
+The eye's output port carries blocks in the order (band, block column, strip):
+block column 0 of strips 0, 1, 2 and 3, then block column 1 of each, and so on.
+The sideband gives the block's eye coordinates, ``block_x = 90 strip + column``
+(0 to 359) and ``block_y = band`` (0 to 359).
+
+The slot
+--------
+
+A slice produces one pixel every 4 cycles. Its cycle counter runs freely from
+reset, and the slot is fixed:
+
+=====  ===============================================
+phase  use of the eight tile cache banks
+=====  ===============================================
+0      read the red footprint of one pixel
+1      read the green footprint of the same pixel
+2      read the blue footprint of the same pixel
+3      fill slot: write every bank pair that holds a beat
+=====  ===============================================
+
+A pixel enters the read phases only when all the tiles under its three
+footprints are valid. Otherwise the slot is idle.
+
+Lens mesh and interpolation
+---------------------------
+
+The mesh has 32 x 32 vertices for each eye, of which rows and columns 0 to 30
+are used. Vertex (i, j) sits at output pixel (96 i, 96 j), so 30 cells of 96 x 96
+pixels cover the frame. A block never straddles a cell, since 720 and 96 are
+both multiples of 8.
+
+A vertex holds six 20-bit signed coordinates, in 14.6 fixed point source
+pixels. Source pixel (x, y) lies at coordinate (x, y).
+
+=============  =================
+vertex bits    field
+=============  =================
+19:0           red x
+39:20          red y
+59:40          green x
+79:60          green y
+99:80          blue x
+119:100        blue y
+=============  =================
+
+Output pixel (X, Y) lies in cell (cx, cy) = (X div 96, Y div 96) at offsets
+u = X mod 96 and v = Y mod 96. The weights are wu = 683 u and wv = 683 v (683 is
+65536 / 96, rounded), and ``>>>`` is an arithmetic shift right. For each
+coordinate of each channel, with a, b, c and d the values at vertices
+(cx, cy), (cx + 1, cy), (cx, cy + 1) and (cx + 1, cy + 1)::
+
+    left  = a + (((c - a) * wv) >>> 16)
+    right = b + (((d - b) * wv) >>> 16)
+    s     = left + (((right - left) * wu) >>> 16)
+
+The differences are 21-bit signed values and the results fit in 20 bits. This is
+the exact arithmetic of the design and of the reference model.
+
+Source frame border
+-------------------
+
+The filter repeats the edge pixels of the source frame (W = H = 2880). For a
+channel's source coordinate (sx, sy), the integer parts are ix = sx >>> 6 and
+iy = sy >>> 6 and the phases are fx = sx & 63 and fy = sy & 63. The taps are
+columns clamp(ix - 1 + j, 0, W - 1) and rows clamp(iy - 1 + i, 0, H - 1) for
+i, j = 0 to 3.
+
+The footprint is the 4 x 4 window that starts at xs = clamp(ix - 1, 0, W - 4)
+and ys = clamp(iy - 1, 0, H - 4). It always lies inside the frame and holds
+every tap, so the crossbar takes tap (i, j) from window column
+clamp(ix - 1 + j, 0, W - 1) - xs and window row clamp(iy - 1 + i, 0, H - 1) - ys.
+A coordinate far outside the frame gives the edge pixel, and it never fetches
+outside the frame.
+
+Catmull-Rom filter
+------------------
+
+The weights of phase f (0 to 63) are 9-bit signed values in units of 1/128.
+With t = f / 64::
+
+    w0 = round(128 (-t^3 + 2 t^2 - t) / 2)
+    w2 = round(128 (-3 t^3 + 4 t^2 + t) / 2)
+    w3 = round(128 (t^3 - t^2) / 2)
+    w1 = 128 - w0 - w2 - w3
+
+``round`` rounds half away from zero. The weights of every phase sum to 128. The
+model in model/ prints the table.
+
+The horizontal pass weighs each window row by the x phase, h_i = sum over j of
+wj(fx) p(i, j). The vertical pass weighs the rows by the y phase,
+acc = sum over i of wi(fy) h_i. The result is (acc + 8192) >>> 14, clamped to 0
+to 1023. No intermediate value is rounded.
+
+The filter takes one channel's footprint each cycle, with 16 multipliers in the
+horizontal pass and 4 in the vertical pass.
+
+Tile geometry and the cache
+---------------------------
+
+The source frame is stored in tiles that are 8 rows tall at every size. With
+``TILE_ENTRIES`` = E and P = 128 / E word pairs in a tile row:
+
+===  ======  =========  ==========  =====  ===========  ===============
+E    P       tile       tile bytes  beats  tile columns  window (pixels)
+===  ======  =========  ==========  =====  ===========  ===============
+32   4       32 x 8     1024        32     90           128 x 64
+64   2       16 x 8     512         16     180          128 x 64
+128  1       8 x 8      256         8      360          128 x 64
+===  ======  =========  ==========  =====  ===========  ===============
+
+Planned is E = 64. With C = 360 / P tile columns, tile (tx, ty) of an eye lies
+at byte address ``base + (C ty + tx) 256 P``, where the base comes from the
+eye's frame base register.
+
+A bank word holds four horizontally adjacent pixels in bits 119:0, the leftmost
+in bits 29:0. Bits 127:120 are zero. Word column w holds pixels 4 w to 4 w + 3.
+
+The directory index of tile (tx, ty) is the entry ``(ty mod 8) x (E / 8) + (tx mod (E / 8))``.
+The direct-mapped window is therefore E / 8 tiles wide and 8 tiles tall, and the
+up to four tiles under a footprint never share an entry.
+
+The tile cache has eight banks of 256 x 128. The word of row r and word column w
+is in bank ``(w mod 2) + 2 (r mod 4)``, so the 4 x 4 footprint, which covers two
+word columns and four rows, reads exactly one word from each bank. Banks 2q and
+2q + 1 form bank pair q (the row class). The bank address is
+``{entry, (w mod (2P)) >> 1, (r mod 8) >> 2}``, 8 bits at every size.
+
+When xs is a multiple of 4, the window lies in one word column and the odd or
+even bank that holds the next word column is not needed. Its tile is not looked
+up and its read data is not used.
+
+Fills
+-----
+
+A fill beat is 256 bits, two bank words of one row in word columns 2p
+(bits 127:0) and 2p + 1 (bits 255:128), so a beat goes to one bank pair. Beat k
+of a tile holds row ``(k mod 4) + 4 (k div 4P)`` and word pair ``(k div 4) mod P``.
+Its bank pair is ``k mod 4``, so any four consecutive beats, also across tiles,
+use four distinct pairs. Software stores each tile in this beat order.
+
+Each beat is captured from the slice's fill pins straight into the fill register
+of its pair, and the next fill slot writes every pair that holds a beat. A beat
+waits 1 to 4 cycles for its slot. Beats of one pair are at least 4 cycles apart,
+so a fill register is never overwritten before it is written.
+
+An entry becomes valid at the fill slot that writes its last beat.
+
+Prefetch and the tile directory
+-------------------------------
+
+The interpolator has two passes. The corner pass computes, for each coming
+block, the source coordinates of the block's four corner pixels in each
+channel. The box of a block is the union over channels of::
+
+    x from clamp(((min sx - 4) >>> 6) - 1, 0, W - 4) to clamp(((max sx + 4) >>> 6) - 1, 0, W - 4) + 3
+    y from clamp(((min sy - 4) >>> 6) - 1, 0, H - 4) to clamp(((max sy + 4) >>> 6) - 1, 0, H - 4) + 3
+
+in source pixels, and the tiles that it touches. The margin of 4 LSB (1/16
+pixel) covers the rounding of the pixel pass, whose coordinates lie within 2 LSB
+of the hull of the corners. Every footprint window of the block then lies inside
+the box.
+
+The box goes to the directory three blocks ahead of the block that the pixel
+pass is working on, through a 3-deep box FIFO. Near the end of a band the
+corner pass continues into the next band of the same frame. It stops after the
+last block of the frame.
+
+Each directory entry holds a tag (the tile's coordinates), a state (invalid,
+pending, valid) and a reference count of blocks in flight whose boxes cover it.
+The directory takes the tiles of a box one a cycle, in raster order:
+
+- a hit on a pending or valid entry adds a reference;
+- a miss on an entry with no references allocates it (tag, pending, one
+  reference) and sends a tile request to the spine;
+- a miss on an entry with references waits until they are released.
+
+The block's last footprint (pixel 63, blue) releases one reference on every
+entry that its box covers. A footprint leaves the footprint queue only when the
+entries of all its tiles are valid.
+
+A miss that waits can only wait on an older block, since boxes are taken in
+block order and a box never covers one entry twice. The older block needs
+nothing from the younger one, so the wait always ends.
+
+Block span limit
+----------------
+
+The box of a block must span at most E / 8 tile columns and at most 8 tile rows,
+so that no two of its tiles share an entry. A larger box could never be fetched
+(its blocked miss would wait on its own reference). The corner pass detects such
+a block, fetches nothing for it, and outputs the whole block as black (0) with
+the span error flag. The spine sets ``STATUS.SPAN_ERR``. Identity and lens meshes
+with a local scale up to 4 stay far inside the limit.
+
+Pixel pass and output
+---------------------
+
+The pixel pass computes each pixel's coordinates in each channel into a short
+footprint queue. The tap crossbar turns the eight words of a footprint (1,024
+bits) into the 16 taps of one channel. The filter gives one channel value per
+read cycle.
+
+The output block packer merges the three channels into 30-bit pixels in a
+two-block buffer (2 x 64 x 30 bits, with clock-gated writes). The pixel pass
+starts a block only when a buffer is free for it. A complete block waits for the
+collector's grant and then streams at one pixel a cycle, pausing while
+``px_stop`` is high. The grant and stop contract is given in the interface
+specification.
+
+Fixed latencies
+---------------
+
+Both bounds hold without contention, in every slice.
+
+A fill beat reaches its bank within 9 cycles. Edges are counted from the
+``fab_rsp`` port capture (edge 1).
+
+====  ====================================================================
+edge  where
+====  ====================================================================
+1     ``fab_rsp`` port register, with slice, entry and beat from the tag
+      FIFO head (north end)
+2     spine stage at the north quarter of the spine
+3     spine stage beside the slice row
+4     fill register of the bank pair, in the slice
+5-8   SRAM write edge at the next fill slot
+====  ====================================================================
+
+The worst case is 8 cycles, one cycle inside the bound.
+
+An output pixel reaches its eye's port within 6 cycles of the packer output
+register (edge 0).
+
+====  ====================================================================
+edge  where
+====  ====================================================================
+0     packer output register, in the slice
+1     spine capture beside the slice row
+2, 3  spine stages
+4     collector input register
+5     ``pix_*`` port register (through the bypassed skid FIFO)
+====  ====================================================================
+
+Every slice row has the same stage count on the pixel path and on the grant and
+stop path, whatever its distance from the collector. The collector's grant
+schedule depends on that (see the interface specification).
+
+Rates and the prefetch lead
+---------------------------
+
+Eight slices at one pixel in 4 cycles give 2 pixels a cycle, and each eye port
+carries one pixel a cycle at full rate. A band needs about 3 tile rows of 45 to
+46 tiles in each slice, or about 0.8 fabric beats a cycle over all eight slices,
+against a port of 1 beat a cycle and a slice intake of 1.
+
+All eight slices cross a tile column at about the same block, so the worst burst
+is 24 tiles (384 beats). The lead is sized on it: 15 cycles of request path, 200
+of fabric latency, 384 beats and 9 of fill make 608 cycles, against 768 cycles
+(three blocks) of prefetch lead.
+
+The sustained target is at least 1.9 pixels a cycle over one 8-line band of both
+eyes (46,080 pixels), counted from frame start to the last pixel of the band.
+Full rate is 23,040 cycles, so the target leaves 1,210 cycles for the start of
+the frame.
+
+Frames
+------
+
+A frame starts when ``CTRL.ENABLE`` is 1 and no frame is running. At frame start
+the spine latches both frame base registers, sends frame start to every slice
+and starts the vertex broadcast. Every slice then invalidates its directory and
+clears its passes, queues and packer. ``STATUS.BUSY`` is 1 from frame start until
+both eyes have sent the last pixel of block (359, 359). ``STATUS.FRAME_COUNT``
+then counts up, and the next frame starts if ``CTRL.ENABLE`` is still 1.
+
+Since every box belongs to a block of the same frame and every block is sent,
+every tile request of a frame has been filled before the frame ends. No tile
+survives into the next frame, which may use another source buffer.
+
+Writes to the base registers take effect at the next frame start. Clearing
+``CTRL.ENABLE`` stops after the running frame. Mesh writes are taken only while
+``STATUS.BUSY`` is 0; a mesh write during a frame is dropped and sets
+``STATUS.MESH_ERR``, so the broadcaster never meets a write.
+
+Vertex broadcast
+----------------
+
+For each eye the broadcaster reads the mesh rows 0 to 30 in order and sends each
+row's 32 vertices, one a cycle, on the eye's vertex bus. Each slice keeps the
+nine vertex columns that its strip crosses (first column 0, 7, 15 and 22 for
+strips 0 to 3) in a store of three rows. A slice has three row credits at frame
+start. It returns one (``vtx_credit``) when its pixel pass starts the first band
+of cell row R + 1, which frees row R. The broadcaster sends a row only when
+every slice of the eye has a credit. The corner and pixel passes wait for the
+rows that they need.
+
+Reading a row takes 16 mesh words and 32 bus cycles, far less than a band.
+
+Fabric read channel
+-------------------
+
+The spine takes the slices' tile requests round robin. It keeps at most 256
+beats outstanding (16 tiles at E = 64, 8 at 32 and 32 at 128) with a tag FIFO of
+32 (slice, entry) pairs, and returns a credit for each beat accepted. Responses
+come in request order. The slice, entry and beat index come from the FIFO head,
+which is known a cycle ahead, so they are registered with the port data.
+
+The fabric returns every beat within 768 cycles of accepting its request. After
+each release of ``rst_n`` the spine keeps ``fab_req_valid`` low for 1,024 cycles
+and accepts and discards every beat that arrives (``STATUS.DRAIN``). Reads that
+were in flight before the reset therefore never meet a new request. Tile
+requests wait during the drain.
+
+Clocks
+------
+
+================  =========  ================  ==========================
+clock             func       shift             domain
+================  =========  ================  ==========================
+``clk``           909 ps     10 ns             spine and slices
+``reg_clk``       10 ns      10 ns             register port side of the
+                                               register block
+================  =========  ================  ==========================
+
+``clk`` and ``reg_clk`` are asynchronous. Every crossing is the register port's
+request and acknowledge handshake, with a 2-flop synchronizer each way and the
+data held stable while it is sampled. The crossings are bounded by one ``clk``
+period (909 ps) of maximum delay.
+
+``clk`` enters at the north edge of the spine. The top builds its own trunk down
+the spine centre on M7 with a double-width rule and one tap per slice row. Each
+tap feeds both slice ``clk`` pins of its row and the spine registers of that
+row, balanced to the slice pin plus the slice's insertion delay from its timing
+model. Each slice builds its own tree from its ``clk`` pin.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released synchronously
+by ``reset_sync`` in the spine. ``test_mode`` bypasses the synchronizers. The
+spine sends a pipelined synchronous reset to the slices, and every slice register
+uses a synchronous reset, because ASAP7 scan flops have no asynchronous reset.
+
+``rst_n`` alone resets the spine's ``clk`` side and every slice, drops every
+outstanding fabric read and starts the drain. It holds ``fab_rsp_ready``,
+``fab_req_valid``, ``pix_l_valid``, ``pix_r_valid`` and ``csr_ack`` low until
+the logic behind them is out of reset. Registers return to their reset values
+(``CTRL.ENABLE`` is 0), so no frame runs until software enables one again. A
+register access caught by the reset is completed after release on the reset
+register state; the requester sees one acknowledge.
+
+``reg_rst_n`` alone resets the register port side of the register block:
+``csr_ack`` falls and ``csr_rdata`` clears. The ``clk`` side ends its half of a
+handshake in progress when it sees ``csr_req`` low. Register contents are kept.
+
+==============  ============  =============================================
+reset           minimum       derivation
+==============  ============  =============================================
+``rst_n``       48 ``clk``    2 synchronizer stages, 3 stages of the slice
+                cycles        reset pipe and the slice's own input register,
+                              and 3 ``reg_clk`` cycles (33 ``clk`` cycles) for
+                              the acknowledge synchronizer to see the
+                              ``clk`` side in reset
+``reg_rst_n``   4 ``reg_clk`` 2 synchronizer stages and the acknowledge
+                cycles        synchronizer's 2 stages
+==============  ============  =============================================
+
+Modes
+-----
+
+========  ===========  =============  ===========================
+mode      ``scan_en``  ``test_mode``  clocks
+========  ===========  =============  ===========================
+func      0            0              ``clk`` 909 ps, ``reg_clk`` 10 ns
+shift     1            1              both 10 ns
+========  ===========  =============  ===========================
+
+Every register is on a scan chain. A chain holds one clock domain and at most
+2,000 flops, and is stitched by location after global placement. The slice has
+its own chains, whose ends are slice ports wired to top ports. Clock gates are
+``clock_gate`` cells with their test enable on ``scan_en``. A reset follows every
+return from test mode.
+
+Memories
+--------
+
+=====  ======  ====================  =============  ===========================
+level  count   macro                 size           use
+=====  ======  ====================  =============  ===========================
+slice  8 each  ``fakeram_256x128``   16.72 x 84 um  tile cache banks
+top    4       ``fakeram7_256x256``  33.25 x 84 um  lens mesh, two per eye
+=====  ======  ====================  =============  ===========================
+
+Both have typical-only Liberty, so timing derates them by 10%. Their
+clock-to-output is 218 ps, or 240 ps derated. Read data is registered next to
+the crossbar and the broadcaster, and addresses and write data next to each
+bank pair. The project's own simulation models of both macros overwrite a word
+on a write; the kit's models OR the new word into the old one.
+
+A mesh SRAM word holds vertices 2 m (bits 119:0) and 2 m + 1 (bits 247:128) of
+its half of the eye's mesh. Vertex index ``32 row + column`` is in SRAM
+``index div 512`` of the eye, word ``(index mod 512) >> 1``. A mesh write reads
+the word and writes it back with one vertex replaced.
