@@ -1,0 +1,33 @@
+// Simulation model of fakeram7_256x256 that overwrites a word on a write.
+module fakeram7_256x256 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  parameter BITS = 256;
+  parameter WORD_DEPTH = 256;
+  parameter ADDR_WIDTH = 8;
+
+  output reg [BITS-1:0]       rd_out;
+  input      [ADDR_WIDTH-1:0] addr_in;
+  input                       we_in;
+  input      [BITS-1:0]       wd_in;
+  input                       clk;
+  input                       ce_in;
+
+  reg [BITS-1:0] mem [0:WORD_DEPTH-1];
+
+  // Read data is the old word and holds while the macro is disabled.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
