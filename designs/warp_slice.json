@@ -1,0 +1,85 @@
+{
+  "top": "warp_slice",
+  "files": [
+    "rtl/common/skoll_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sram_256x256.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/slice/sram_256x128.sv",
+    "rtl/slice/warp_bicubic.sv",
+    "rtl/slice/warp_bilinear.sv",
+    "rtl/slice/warp_block_walk.sv",
+    "rtl/slice/warp_cr_weights.sv",
+    "rtl/slice/warp_interp.sv",
+    "rtl/slice/warp_packer.sv",
+    "rtl/slice/warp_slice.sv",
+    "rtl/slice/warp_tap_xbar.sv",
+    "rtl/slice/warp_tile_cache.sv",
+    "rtl/slice/warp_tile_dir.sv",
+    "rtl/slice/warp_window.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "skoll_warp_tb",
+    "files": [
+      "rtl/spine/skoll_warp.sv",
+      "rtl/spine/spine_csr.sv",
+      "rtl/spine/spine_fill_router.sv",
+      "rtl/spine/spine_mesh.sv",
+      "rtl/spine/spine_out_collect.sv",
+      "rtl/spine/spine_pipe.sv",
+      "rtl/spine/spine_req_arb.sv",
+      "rtl/spine/spine_vertex_bcast.sv",
+      "tb/warp_bench_pkg.sv",
+      "tb/fabric_model.sv",
+      "tb/pixel_sink.sv",
+      "tb/skoll_warp_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 30,
+    "instance": "dut.u_slice_l0",
+    "plusargs": [
+      "+test=workload +reg_period_ns=1.25",
+      "+test=fabric +latency=200 +reg_period_ns=1.25 +seed=2",
+      "+test=stalls +reg_period_ns=1.25 +seed=3",
+      "+test=registers +seed=4",
+      "+test=resets +verilator+rand+reset+2 +seed=5",
+      "+test=traffic_resets +reg_period_ns=1.25 +seed=6"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/skoll_warp_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/warp_slice/config.mk",
+    "sdc": [
+      "constraints/warp_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

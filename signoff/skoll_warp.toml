@@ -1,0 +1,86 @@
+include = "signoff/skoll_warp.limits.toml"
+design = "design.json"
+
+[vars]
+slice_views = "build/warp_slice/abstract"
+
+[files]
+synth = "build/skoll_warp/synth/synth.v"
+def = "build/skoll_warp/final.def"
+gds = "build/skoll_warp/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/skoll_warp.sdc"]
+vars = { TIMING_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/skoll_warp.sdc"]
+vars = { TIMING_MODE = "shift" }
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "warp_slice"
+lef = "$slice_views/warp_slice.lef"
+gds = "build/warp_slice/final.gds"
+lib = { slow = "$slice_views/warp_slice_slow.lib", typical = "$slice_views/warp_slice_typical.lib", fast = "$slice_views/warp_slice_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[timing.port]]
+name = "fab_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.port_req", "u_csr.ack_clk"]
+reason = "request and acknowledge of the register port handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.port_write", "u_csr.port_addr", "u_csr.port_wdata", "u_csr.read_data"]
+reason = "held stable by the handshake while the other side samples them, under the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "outside resets, asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift"
