@@ -1,0 +1,946 @@
+module skoll_warp_tb;
+  import warp_bench_pkg::*;
+
+  localparam int RESET_CYCLES = 48;
+  localparam int REG_RESET_CYCLES = 4;
+  localparam int DRAIN_CYCLES = 1024;
+  localparam int ACK_PATIENCE = 2000;
+
+  // CLOCKS
+  real period_ns = 0.909;
+  real reg_period_ns = 10.0;
+  int clk_high_ps = 454;
+  int clk_low_ps = 455;
+  int reg_half_ps = 5000;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+
+  // DUT PORTS
+  logic         rst_n = 1'b0;
+  logic         reg_rst_n = 1'b0;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [68:0]  scan_in = '0;
+  logic [68:0]  scan_out;
+  logic         fab_req_valid;
+  logic         fab_req_ready;
+  logic [47:0]  fab_req_data;
+  logic         fab_rsp_valid;
+  logic         fab_rsp_ready;
+  logic [255:0] fab_rsp_data;
+  logic         pix_l_valid;
+  logic         pix_l_ready;
+  logic [31:0]  pix_l_data;
+  logic [8:0]   pix_l_block_x;
+  logic [8:0]   pix_l_block_y;
+  logic         pix_r_valid;
+  logic         pix_r_ready;
+  logic [31:0]  pix_r_data;
+  logic [8:0]   pix_r_block_x;
+  logic [8:0]   pix_r_block_y;
+  logic         csr_req = 1'b0;
+  logic         csr_ack;
+  logic         csr_write = 1'b0;
+  logic [11:0]  csr_addr = '0;
+  logic [31:0]  csr_wdata = '0;
+  logic [31:0]  csr_rdata;
+
+  // BENCH STATE
+  int seed = 1;
+  logic [31:0] random_state = 32'h2545_F491;
+  longint cycle = 0;
+  longint cycle_limit = 0;
+  real frame_start_time = 0.0;
+  bit frame_start_watch = 1'b0;
+  logic [31:0] staged [4] = '{default: '0};
+  bit staged_known = 1'b0;
+  int register_count = 13;
+  int sweep_steps = 20;
+  int together_steps = 6;
+  int stall_total = 64;
+  int word_count = 4;
+  int eye_count = 2;
+  bit ignored_abort = 1'b0;
+  real ignored_ack_time = 0.0;
+
+  skoll_warp dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .fab_req_valid (fab_req_valid),
+    .fab_req_ready (fab_req_ready),
+    .fab_req_data  (fab_req_data),
+    .fab_rsp_valid (fab_rsp_valid),
+    .fab_rsp_ready (fab_rsp_ready),
+    .fab_rsp_data  (fab_rsp_data),
+    .pix_l_valid   (pix_l_valid),
+    .pix_l_ready   (pix_l_ready),
+    .pix_l_data    (pix_l_data),
+    .pix_l_block_x (pix_l_block_x),
+    .pix_l_block_y (pix_l_block_y),
+    .pix_r_valid   (pix_r_valid),
+    .pix_r_ready   (pix_r_ready),
+    .pix_r_data    (pix_r_data),
+    .pix_r_block_x (pix_r_block_x),
+    .pix_r_block_y (pix_r_block_y),
+    .csr_req       (csr_req),
+    .csr_ack       (csr_ack),
+    .csr_write     (csr_write),
+    .csr_addr      (csr_addr),
+    .csr_wdata     (csr_wdata),
+    .csr_rdata     (csr_rdata)
+  );
+
+  fabric_model u_fabric (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .req_valid (fab_req_valid),
+    .req_ready (fab_req_ready),
+    .req_data  (fab_req_data),
+    .rsp_valid (fab_rsp_valid),
+    .rsp_ready (fab_rsp_ready),
+    .rsp_data  (fab_rsp_data)
+  );
+
+  pixel_sink #(.EYE(0)) u_sink_left (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .valid   (pix_l_valid),
+    .ready   (pix_l_ready),
+    .data    (pix_l_data),
+    .block_x (pix_l_block_x),
+    .block_y (pix_l_block_y)
+  );
+
+  pixel_sink #(.EYE(1)) u_sink_right (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .valid   (pix_r_valid),
+    .ready   (pix_r_ready),
+    .data    (pix_r_data),
+    .block_x (pix_r_block_x),
+    .block_y (pix_r_block_y)
+  );
+
+  // CLOCK GENERATION
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.909;
+    if (!$value$plusargs("reg_period_ns=%f", reg_period_ns))
+      reg_period_ns = 10.0;
+    clk_high_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
+    clk_low_ps = $rtoi(period_ns * 1000.0 + 0.5) - clk_high_ps;
+    reg_half_ps = $rtoi(reg_period_ns * 500.0 + 0.5);
+    fork
+      forever begin
+        #(clk_low_ps * 1ps);
+        clk = 1'b1;
+        #(clk_high_ps * 1ps);
+        clk = 1'b0;
+      end
+      begin
+        #3217ps;
+        forever begin
+          reg_clk = 1'b1;
+          #(reg_half_ps * 1ps);
+          reg_clk = 1'b0;
+          #(reg_half_ps * 1ps);
+        end
+      end
+    join
+  end
+
+  // WATCHDOG
+  // The bench samples the design's outputs and drives its inputs at falling edges, where the outputs are settled.
+  always @(negedge clk) begin
+    cycle++;
+    if (cycle > cycle_limit)
+      fail($sformatf("watchdog: %0d clk cycles, left eye at pixel %0d of %0d, right eye at pixel %0d of %0d",
+                     cycle, u_sink_left.received, u_sink_left.target, u_sink_right.received, u_sink_right.target));
+    if (frame_start_watch && csr_req) begin
+      frame_start_time = $realtime;
+      frame_start_watch = 1'b0;
+    end
+  end
+
+  // RESET AND DRAIN MONITOR
+  int reset_low_cycles = 0;
+  int reset_high_cycles = 0;
+  int reg_reset_low_cycles = 0;
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      reset_low_cycles++;
+      reset_high_cycles = 0;
+      if (reset_low_cycles > 8 && (fab_req_valid || fab_rsp_ready || pix_l_valid || pix_r_valid))
+        fail($sformatf("rst_n low for %0d cycles: fab_req_valid %b fab_rsp_ready %b pix_l_valid %b pix_r_valid %b",
+                       reset_low_cycles, fab_req_valid, fab_rsp_ready, pix_l_valid, pix_r_valid));
+    end else begin
+      reset_low_cycles = 0;
+      reset_high_cycles++;
+      if (reset_high_cycles <= DRAIN_CYCLES && fab_req_valid)
+        fail($sformatf("fab_req_valid %0d cycles after the release of rst_n", reset_high_cycles));
+      if (reset_high_cycles > 16 && !fab_rsp_ready)
+        fail($sformatf("fab_rsp_ready low %0d cycles after the release of rst_n", reset_high_cycles));
+    end
+  end
+
+  // REGISTER PORT MONITOR
+  // The driver opens a transfer before it raises csr_req and closes it once it has seen csr_ack fall.
+  bit transfer_open = 1'b0;
+  int transfer_acks = 0;
+  int transfer_cycles = 0;
+  bit monitor_ack = 1'b0;
+
+  always @(negedge reg_clk) begin
+    if (!reg_rst_n) begin
+      reg_reset_low_cycles++;
+      if (reg_reset_low_cycles > 1 && (csr_ack || csr_rdata != 32'h0))
+        fail($sformatf("reg_rst_n low for %0d cycles: csr_ack %b csr_rdata %h", reg_reset_low_cycles, csr_ack, csr_rdata));
+    end else begin
+      reg_reset_low_cycles = 0;
+      if (csr_ack && !monitor_ack) begin
+        if (!transfer_open)
+          fail("csr_ack rose with no request");
+        transfer_acks++;
+        if (transfer_acks > 1)
+          fail($sformatf("request to %h acknowledged %0d times", csr_addr, transfer_acks));
+      end
+    end
+    monitor_ack = csr_ack;
+  end
+
+  // REGISTER PORT DRIVER
+  // An aligned access starts at once, at the falling edge at which reg_rst_n was released.
+  task automatic csr_access(input bit write, input logic [11:0] address, input logic [31:0] wdata, input bit aligned,
+                            output logic [31:0] rdata, output bit aborted, output real ack_time);
+    int waited;
+    rdata = '0;
+    aborted = 1'b0;
+    ack_time = 0.0;
+    if (!aligned)
+      @(negedge reg_clk);
+    waited = 0;
+    while (!reg_rst_n || csr_ack) begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > ACK_PATIENCE)
+        fail($sformatf("csr_ack still high %0d reg_clk cycles after the last access", waited));
+    end
+    transfer_open = 1'b1;
+    transfer_acks = 0;
+    transfer_cycles = 0;
+    csr_addr = address;
+    csr_write = write;
+    csr_wdata = wdata;
+    csr_req = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      transfer_cycles++;
+      if (waited > ACK_PATIENCE)
+        fail($sformatf("no csr_ack for %s of %h after %0d reg_clk cycles", write ? "write" : "read", address, waited));
+    end while (!csr_ack && reg_rst_n);
+    if (!reg_rst_n) begin
+      aborted = 1'b1;
+      return;
+    end
+    rdata = csr_rdata;
+    ack_time = $realtime - reg_period_ns / 2.0;
+    csr_req = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      transfer_cycles++;
+      if (waited > ACK_PATIENCE)
+        fail($sformatf("csr_ack still high %0d reg_clk cycles after the request fell", waited));
+    end while (csr_ack && reg_rst_n);
+    transfer_open = 1'b0;
+    if (!reg_rst_n)
+      aborted = 1'b1;
+  endtask
+
+  // One process makes and checks every transfer, since the simulator copies a task into each place that calls it.
+  bit agent_pending = 1'b0;
+  bit agent_write = 1'b0;
+  bit agent_check = 1'b0;
+  bit agent_whole = 1'b0;
+  bit agent_aligned = 1'b0;
+  logic [11:0] agent_address = '0;
+  logic [31:0] agent_wdata = '0;
+  logic [31:0] agent_expected = '0;
+  logic [31:0] agent_mask = '0;
+  logic [31:0] agent_rdata = '0;
+  bit agent_aborted = 1'b0;
+  real agent_ack_time = 0.0;
+
+  initial begin
+    forever begin
+      wait (agent_pending);
+      csr_access(agent_write, agent_address, agent_wdata, agent_aligned, agent_rdata, agent_aborted, agent_ack_time);
+      agent_aligned = 1'b0;
+      if (agent_whole && agent_aborted)
+        fail($sformatf("%s of %h cut by reg_rst_n", agent_write ? "write" : "read", agent_address));
+      if (agent_check && (agent_rdata & agent_mask) !== (agent_expected & agent_mask))
+        fail($sformatf("register %h reads %h, expected %h (mask %h)", agent_address, agent_rdata, agent_expected, agent_mask));
+      agent_pending = 1'b0;
+    end
+  end
+
+  task automatic csr_post(bit write, logic [11:0] address, logic [31:0] wdata, bit check, logic [31:0] expected,
+                          logic [31:0] mask, bit whole);
+    agent_write = write;
+    agent_address = address;
+    agent_wdata = wdata;
+    agent_check = check;
+    agent_expected = expected;
+    agent_mask = mask;
+    agent_whole = whole;
+    agent_pending = 1'b1;
+    wait (!agent_pending);
+  endtask
+
+  task automatic csr_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit aborted, output real ack_time);
+    csr_post(write, address, wdata, 1'b0, 32'h0, 32'h0, 1'b0);
+    rdata = agent_rdata;
+    aborted = agent_aborted;
+    ack_time = agent_ack_time;
+  endtask
+
+  task automatic csr_write_word(logic [11:0] address, logic [31:0] data);
+    csr_post(1'b1, address, data, 1'b0, 32'h0, 32'h0, 1'b1);
+  endtask
+
+  task automatic csr_read_word(logic [11:0] address, output logic [31:0] data);
+    csr_post(1'b0, address, 32'h0, 1'b0, 32'h0, 32'h0, 1'b1);
+    data = agent_rdata;
+  endtask
+
+  task automatic csr_read_at_release(logic [11:0] address, output logic [31:0] data);
+    agent_aligned = 1'b1;
+    csr_read_word(address, data);
+  endtask
+
+  task automatic csr_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    csr_post(1'b0, address, 32'h0, 1'b1, expected, mask, 1'b1);
+  endtask
+
+  task automatic csr_expect_at_release(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    agent_aligned = 1'b1;
+    csr_post(1'b0, address, 32'h0, 1'b1, expected, mask, 1'b1);
+  endtask
+
+  // RESETS
+  // Resets fall at an arbitrary point in the cycle and rise in the middle of one, as an asynchronous source would.
+  task automatic pulse_rst(int cycles);
+    #(random_range(random_state, 1, 800) * 1ps);
+    frame_running = 1'b0;
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    @(negedge clk);
+    if (cycles >= RESET_CYCLES && csr_ack && reg_rst_n)
+      fail("csr_ack high at the end of an rst_n pulse");
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_reg_rst(int cycles);
+    #(random_range(random_state, 1, 9000) * 1ps);
+    reg_rst_n = 1'b0;
+    csr_req = 1'b0;
+    transfer_open = 1'b0;
+    staged_known = 1'b0;
+    repeat (cycles) @(posedge reg_clk);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // Both fall together, rst_n rises first and reg_rst_n at the next falling edge of reg_clk after it.
+  task automatic pulse_both();
+    #(random_range(random_state, 1, 9000) * 1ps);
+    frame_running = 1'b0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    csr_req = 1'b0;
+    transfer_open = 1'b0;
+    staged_known = 1'b0;
+    fork
+      repeat (REG_RESET_CYCLES) @(posedge reg_clk);
+      repeat (RESET_CYCLES) @(posedge clk);
+    join
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic power_on(int cycles, int reg_cycles);
+    fork
+      begin
+        repeat (cycles) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (reg_cycles) @(posedge reg_clk);
+        @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // REGISTER CHECKS
+  task automatic read_config();
+    logic [31:0] data;
+    csr_read_word(REG_CONFIG, data);
+    if (data[7:0] != 8'd32 && data[7:0] != 8'd64 && data[7:0] != 8'd128)
+      fail($sformatf("CONFIG %h gives %0d tile entries", data, data[7:0]));
+    set_entries(int'(data[7:0]));
+    if (data !== config_value())
+      fail($sformatf("CONFIG reads %h, expected %h", data, config_value()));
+    $display("CONFIG %h: %0d entries, tiles of %0d x 8 pixels in %0d beats", data, entries, tile_width, tile_beats);
+  endtask
+
+  function automatic logic [31:0] config_value();
+    return {8'h0, 8'(tile_beats), 8'(tile_width), 8'(entries)};
+  endfunction
+
+  task automatic check_reset_values(bit draining);
+    logic [11:0] address;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    for (int index = 0; index < register_count; index++) begin
+      address = 12'(4 * index);
+      expected = 32'h0;
+      mask = 32'hFFFF_FFFF;
+      if (address == REG_ID)
+        expected = ID_VALUE;
+      if (address == REG_CONFIG)
+        expected = config_value();
+      if (address == REG_STATUS && draining)
+        expected = STATUS_DRAIN;
+      if (address == REG_STATUS && !draining)
+        mask = ~STATUS_DRAIN;
+      if (address == REG_MESH_DATA3)
+        mask = 32'h00FF_FFFF;
+      csr_expect(address, expected, mask);
+    end
+    staged = '{default: '0};
+    staged_known = 1'b1;
+  endtask
+
+  task automatic wait_drain();
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    do begin
+      csr_read_word(REG_STATUS, data);
+      polls++;
+      if (polls > 400)
+        fail("STATUS.DRAIN stays set");
+    end while (data[1]);
+  endtask
+
+  // MESH AND FRAMES
+  task automatic load_mesh(int eye, int first_row, int last_row);
+    logic [119:0] word;
+    logic [31:0] parts [4];
+    for (int row = first_row; row <= last_row; row++) begin
+      csr_write_word(REG_MESH_ADDR, 32'(eye * 1024 + row * 32));
+      for (int column = 0; column < mesh_used; column++) begin
+        word = vertex_word(eye, row, column);
+        parts[0] = word[31:0];
+        parts[1] = word[63:32];
+        parts[2] = word[95:64];
+        parts[3] = {8'h0, word[119:96]};
+        for (int index = 0; index < word_count; index++) begin
+          if (index == 3 || !staged_known || staged[index] != parts[index]) begin
+            csr_write_word(REG_MESH_DATA0 + 12'(4 * index), parts[index]);
+            staged[index] = parts[index];
+          end
+        end
+      end
+      staged_known = 1'b1;
+      csr_expect(REG_MESH_ADDR, 32'(eye * 1024 + row * 32 + 31));
+    end
+  endtask
+
+  task automatic write_bases(int left_image, int right_image);
+    csr_write_word(REG_BASE_L_LO, image_base[left_image][31:0]);
+    csr_write_word(REG_BASE_L_HI, 32'(image_base[left_image][39:32]));
+    csr_write_word(REG_BASE_R_LO, image_base[right_image][31:0]);
+    csr_write_word(REG_BASE_R_HI, 32'(image_base[right_image][39:32]));
+  endtask
+
+  task automatic start_frame(int left_image, int right_image, int left_pixels, int right_pixels);
+    write_bases(left_image, right_image);
+    frame_image[0] = left_image;
+    frame_image[1] = right_image;
+    u_sink_left.restart();
+    u_sink_right.restart();
+    u_sink_left.expect_pixels(left_pixels);
+    u_sink_right.expect_pixels(right_pixels);
+    frame_running = 1'b1;
+    frame_start_watch = 1'b1;
+    csr_write_word(REG_CTRL, 32'h1);
+  endtask
+
+  task automatic wait_pixels(int left_pixels, int right_pixels);
+    while (u_sink_left.received < left_pixels || u_sink_right.received < right_pixels)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_targets();
+    wait_pixels(u_sink_left.target, u_sink_right.target);
+  endtask
+
+  task automatic report_rate(string figure);
+    real last;
+    longint cycles;
+    last = u_sink_left.band_time > u_sink_right.band_time ? u_sink_left.band_time : u_sink_right.band_time;
+    cycles = longint'($rtoi((last - frame_start_time) / period_ns + 0.5));
+    $display("band 0 of both eyes: %0d pixels in %0d cycles from the ENABLE request", 2 * PIXELS_PER_BAND, cycles);
+    $display("first pixel after %0d cycles on the left and %0d on the right",
+             $rtoi((u_sink_left.first_time - frame_start_time) / period_ns + 0.5),
+             $rtoi((u_sink_right.first_time - frame_start_time) / period_ns + 0.5));
+    $display("ready cycles with no pixel, by strip: left %0d %0d %0d %0d, right %0d %0d %0d %0d",
+             u_sink_left.gaps[0], u_sink_left.gaps[1], u_sink_left.gaps[2], u_sink_left.gaps[3],
+             u_sink_right.gaps[0], u_sink_right.gaps[1], u_sink_right.gaps[2], u_sink_right.gaps[3]);
+    $display("FIGURE %s %0.4f", figure, 2.0 * PIXELS_PER_BAND / real'(cycles));
+  endtask
+
+  // Port order of block n of an eye is band n / 360, column (n mod 360) / 4, strip n mod 4.
+  int span_first = -1;
+  int span_last = -1;
+  int span_total = 0;
+
+  function automatic void survey_span(int eye, int blocks);
+    span_first = -1;
+    span_last = -1;
+    span_total = 0;
+    for (int block = 0; block < blocks; block++) begin
+      if (span_error(eye, block % 4, block / BLOCKS_PER_BAND, (block % BLOCKS_PER_BAND) / 4)) begin
+        span_first = span_first < 0 ? block : span_first;
+        span_last = block;
+        span_total++;
+      end
+    end
+  endfunction
+
+  task automatic start_bench(int cycles, int reg_cycles);
+    power_on(cycles, reg_cycles);
+    read_config();
+    csr_expect(REG_ID, ID_VALUE);
+  endtask
+
+  task automatic load_meshes(int left_kind, int right_kind);
+    int kinds [2];
+    kinds[0] = left_kind;
+    kinds[1] = right_kind;
+    for (int eye = 0; eye < eye_count; eye++) begin
+      build_mesh(eye, kinds[eye]);
+      load_mesh(eye, 0, 1);
+    end
+  endtask
+
+  // TEST: WORKLOAD
+  task automatic test_workload();
+    start_bench(64, 6);
+    load_meshes(MESH_LENS, MESH_LENS);
+    wait_drain();
+    start_frame(0, 1, PIXELS_PER_BAND, PIXELS_PER_BAND);
+    wait_targets();
+    report_rate("pixels_per_cycle");
+    csr_expect(REG_STATUS, STATUS_BUSY, 32'h0000_0303);
+  endtask
+
+  // TEST: FABRIC
+  // The right eye's 1.1x mesh, shifted 84 lines down, maps the first blocks of band 1 onto entries that the last
+  // blocks of band 0 still hold, and the complement images give many reused entries the complement of their words.
+  task automatic test_fabric();
+    add_image(2, image_base[2], image_seed[2], 1'b1);
+    add_image(3, image_base[3], image_seed[3], 1'b1);
+    start_bench(64, 6);
+    load_meshes(MESH_LENS, MESH_ALIAS);
+    wait_drain();
+    start_frame(2, 3, PIXELS_PER_BAND + 16 * 64, PIXELS_PER_BAND + 16 * 64);
+    wait_pixels(PIXELS_PER_BAND, PIXELS_PER_BAND);
+    report_rate($sformatf("pixels_per_cycle_latency%0d", u_fabric.latency));
+    wait_targets();
+    csr_expect(REG_STATUS, STATUS_BUSY, 32'h0000_0303);
+  endtask
+
+  // TEST: STALLS, SPAN LIMIT AND BORDER
+  // Every pixel offset of a block gets one stall of 100 to 1,000 cycles, half of them on each eye, and random
+  // ready follows.
+  // The left eye's mesh puts some blocks of band 0 past the span limit, and the right eye's mesh points past
+  // every edge of the source frame.
+  task automatic test_stalls();
+    int pixels;
+    int first;
+    int last;
+    int length;
+    pixels = PIXELS_PER_BAND + 16 * 64;
+    for (int stall = 0; stall < stall_total; stall++) begin
+      length = stall % 8 == 7 ? 1000 : 100 + 15 * (stall % 8);
+      if (stall < stall_total / 2)
+        u_sink_left.add_stall(2 + stall * 9, (stall * 37) % 64, length);
+      else
+        u_sink_right.add_stall(3 + (stall - stall_total / 2) * 9, (stall * 37) % 64, length);
+    end
+    u_sink_left.configure(READY_STALLS, 75, 32'h51ED_2701 ^ 32'(seed));
+    u_sink_right.configure(READY_STALLS, 60, 32'h3C6E_F372 ^ 32'(seed));
+    start_bench(64, 6);
+    load_meshes(MESH_SPAN, MESH_BORDER);
+    survey_span(1, pixels / 64);
+    if (span_total != 0)
+      fail($sformatf("border mesh gives %0d span error blocks", span_total));
+    survey_span(0, pixels / 64);
+    first = span_first;
+    last = span_last;
+    if (first < 0 || last >= BLOCKS_PER_BAND)
+      fail($sformatf("span mesh gives span error blocks %0d to %0d", first, last));
+    $display("span errors expected in %0d left blocks from %0d to %0d", span_total, first, last);
+    start_frame(0, 1, pixels, pixels);
+    csr_expect(REG_STATUS, STATUS_BUSY, STATUS_BUSY | STATUS_SPAN_ERR | STATUS_MESH_ERR);
+
+    // SPAN_ERR sets with the first black block and clears only on a write of 1
+    wait_pixels(64 * first + 64, 0);
+    repeat (64) @(posedge clk);
+    csr_expect(REG_STATUS, STATUS_BUSY | STATUS_SPAN_ERR, STATUS_BUSY | STATUS_SPAN_ERR | STATUS_MESH_ERR);
+    csr_write_word(REG_STATUS, 32'h0);
+    csr_expect(REG_STATUS, STATUS_BUSY | STATUS_SPAN_ERR, STATUS_BUSY | STATUS_SPAN_ERR | STATUS_MESH_ERR);
+    wait_pixels(64 * last + 64, 0);
+    repeat (64) @(posedge clk);
+    csr_write_word(REG_STATUS, STATUS_SPAN_ERR);
+    csr_expect(REG_STATUS, STATUS_BUSY, STATUS_BUSY | STATUS_SPAN_ERR | STATUS_MESH_ERR);
+
+    wait_targets();
+    csr_expect(REG_STATUS, STATUS_BUSY, 32'h0000_0303);
+    if (u_sink_left.span_blocks != span_total)
+      fail($sformatf("%0d span error blocks checked, expected %0d", u_sink_left.span_blocks, span_total));
+    if (u_sink_left.stall_next + u_sink_right.stall_next != stall_total)
+      fail($sformatf("stalls done: left %0d, right %0d", u_sink_left.stall_next, u_sink_right.stall_next));
+  endtask
+
+  // TEST: REGISTERS
+  task automatic test_registers();
+    logic [31:0] data;
+    start_bench(64, 6);
+    check_reset_values(1'b1);
+
+    // unmapped addresses and ignored address bits
+    csr_write_word(12'h034, 32'hFFFF_FFFF);
+    csr_write_word(12'hFFC, 32'hFFFF_FFFF);
+    csr_expect(12'h034, 32'h0);
+    csr_expect(12'h100, 32'h0);
+    csr_expect(12'h7FC, 32'h0);
+    csr_expect(12'hFFC, 32'h0);
+    csr_expect(12'h003, ID_VALUE);
+    csr_expect(12'h00E, config_value());
+
+    // read-only registers
+    csr_write_word(REG_ID, 32'h0);
+    csr_write_word(REG_CONFIG, 32'h0);
+    csr_write_word(REG_STATUS, 32'hFFFF_FFFF);
+    csr_expect(REG_ID, ID_VALUE);
+    csr_expect(REG_CONFIG, config_value());
+    csr_expect(REG_STATUS, 32'h0, ~STATUS_DRAIN);
+
+    // read and write
+    csr_write_word(REG_BASE_L_LO, 32'hFFFF_FFFF);
+    csr_write_word(REG_BASE_L_HI, 32'hFFFF_FFFF);
+    csr_write_word(REG_BASE_R_LO, 32'hA5A5_A5A5);
+    csr_write_word(REG_BASE_R_HI, 32'h0000_005A);
+    csr_write_word(REG_MESH_ADDR, 32'hFFFF_FFFF);
+    csr_expect(REG_BASE_L_LO, 32'hFFFF_FFE0);
+    csr_expect(REG_BASE_L_HI, 32'h0000_00FF);
+    csr_expect(REG_BASE_R_LO, 32'hA5A5_A5A0);
+    csr_expect(REG_BASE_R_HI, 32'h0000_005A);
+    csr_expect(REG_MESH_ADDR, 32'h0000_07FF);
+    csr_write_word(REG_BASE_L_LO, 32'h5A5A_5A5A);
+    csr_write_word(REG_BASE_L_HI, 32'h0000_00A5);
+    csr_write_word(REG_BASE_R_LO, 32'h0000_001F);
+    csr_write_word(REG_BASE_R_HI, 32'hFFFF_FFFF);
+    csr_expect(REG_BASE_L_LO, 32'h5A5A_5A40);
+    csr_expect(REG_BASE_L_HI, 32'h0000_00A5);
+    csr_expect(REG_BASE_R_LO, 32'h0);
+    csr_expect(REG_BASE_R_HI, 32'h0000_00FF);
+    csr_write_word(REG_MESH_DATA0, 32'hDEAD_BEEF);
+    csr_write_word(REG_MESH_DATA1, 32'h0123_4567);
+    csr_write_word(REG_MESH_DATA2, 32'h89AB_CDEF);
+    csr_expect(REG_MESH_DATA0, 32'hDEAD_BEEF);
+    csr_expect(REG_MESH_DATA1, 32'h0123_4567);
+    csr_expect(REG_MESH_DATA2, 32'h89AB_CDEF);
+    csr_write_word(REG_MESH_ADDR, 32'h0000_07FD);
+    csr_write_word(REG_MESH_DATA3, 32'h00C3_5A96);
+    csr_expect(REG_MESH_DATA3, 32'h00C3_5A96, 32'h00FF_FFFF);
+    csr_expect(REG_MESH_ADDR, 32'h0000_07FE);
+    csr_expect(REG_STATUS, 32'h0, STATUS_MESH_ERR | STATUS_SPAN_ERR | STATUS_BUSY);
+    csr_write_word(REG_CTRL, 32'h0);
+    csr_expect(REG_CTRL, 32'h0);
+    staged_known = 1'b0;
+
+    // a frame on a mesh in which only the last data word changes between vertices
+    load_meshes(MESH_STAGED, MESH_STAGED);
+    start_frame(4, 5, 16 * 64, 16 * 64);
+    csr_expect(REG_CTRL, 32'h1);
+    csr_expect(REG_STATUS, STATUS_BUSY, 32'h0000_0303);
+
+    // bases written during a frame wait for the next frame
+    write_bases(6, 7);
+    csr_expect(REG_BASE_L_LO, image_base[6][31:0]);
+    csr_expect(REG_BASE_R_HI, 32'(image_base[7][39:32]));
+
+    // a mesh write during a frame is dropped
+    csr_write_word(REG_MESH_ADDR, 32'd1);
+    csr_write_word(REG_MESH_DATA0, 32'hFFFF_FFFF);
+    csr_write_word(REG_MESH_DATA1, 32'hFFFF_FFFF);
+    csr_write_word(REG_MESH_DATA2, 32'hFFFF_FFFF);
+    csr_write_word(REG_MESH_DATA3, 32'h00FF_FFFF);
+    csr_expect(REG_MESH_ADDR, 32'd1);
+    csr_expect(REG_STATUS, STATUS_BUSY | STATUS_MESH_ERR, 32'h0000_0303);
+    csr_write_word(REG_STATUS, 32'h0);
+    csr_expect(REG_STATUS, STATUS_BUSY | STATUS_MESH_ERR, 32'h0000_0303);
+    csr_write_word(REG_STATUS, STATUS_MESH_ERR);
+    csr_expect(REG_STATUS, STATUS_BUSY, 32'h0000_0303);
+    staged_known = 1'b0;
+
+    // clearing ENABLE lets the frame run on
+    csr_write_word(REG_CTRL, 32'h0);
+    csr_expect(REG_CTRL, 32'h0);
+    wait_targets();
+    csr_expect(REG_STATUS, STATUS_BUSY, 32'h0000_0303);
+
+    // after rst_n the registers are back at reset, the mesh is not, and the new bases are used
+    pulse_rst(RESET_CYCLES);
+    csr_expect(REG_STATUS, STATUS_DRAIN);
+    check_reset_values(1'b1);
+    start_frame(6, 7, 16 * 64, 16 * 64);
+    wait_targets();
+    csr_read_word(REG_STATUS, data);
+    if (data[0] != 1'b1 || data[9:8] != 2'b00)
+      fail($sformatf("STATUS %h in the second frame", data));
+  endtask
+
+  // TEST: RESETS
+  // Each reset falls in turn at every reg_clk cycle of a register transfer, at a phase that moves from one cycle
+  // to the next. A transfer acknowledged before rst_n fell was done before the reset, one acknowledged after the
+  // release was done on the reset state, and one acknowledged while rst_n was low may be either.
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] value;
+    bit aborted;
+    real ack_time;
+    real fall_time;
+    real rise_time;
+
+    // both resets at their minimum from a random state, and a read in the first cycle after them
+    start_bench(RESET_CYCLES, REG_RESET_CYCLES);
+    check_reset_values(1'b1);
+    sweep_steps = 2 * (transfer_cycles + 2);
+    $display("a register transfer takes %0d reg_clk cycles, so each reset falls at %0d points", transfer_cycles, sweep_steps / 2);
+
+    // rst_n through a write and through a read
+    for (int step = 0; step < sweep_steps; step++) begin
+      bit write = step % 2 == 0;
+      int delay = step / 2;
+      value = 32'h1000_0000 + 32'(step) * 32'h0101_0120;
+      if (!write)
+        csr_write_word(REG_BASE_R_LO, value);
+      fork
+        csr_transfer(write, write ? REG_BASE_L_LO : REG_BASE_R_LO, value, data, aborted, ack_time);
+        begin
+          @(posedge csr_req);
+          repeat (delay) @(posedge reg_clk);
+          #((step * 1370 % 9000) * 1ps);
+          fall_time = $realtime;
+          pulse_rst(RESET_CYCLES);
+          rise_time = $realtime;
+        end
+      join
+      if (aborted)
+        fail("a transfer was cut with reg_rst_n high");
+      if (!write) begin
+        if (ack_time < fall_time && data !== value)
+          fail($sformatf("read acknowledged before rst_n gives %h, expected %h", data, value));
+        if (ack_time > rise_time && data !== 32'h0)
+          fail($sformatf("read acknowledged after rst_n gives %h, expected the reset value", data));
+        if (data !== value && data !== 32'h0)
+          fail($sformatf("read through rst_n gives %h", data));
+        csr_expect(REG_BASE_R_LO, 32'h0);
+      end else begin
+        csr_read_word(REG_BASE_L_LO, data);
+        if (ack_time < fall_time && data !== 32'h0)
+          fail($sformatf("write acknowledged before rst_n left %h", data));
+        if (ack_time > rise_time && data !== (value & 32'hFFFF_FFE0))
+          fail($sformatf("write acknowledged after rst_n left %h, expected %h", data, value & 32'hFFFF_FFE0));
+        if (data !== (value & 32'hFFFF_FFE0) && data !== 32'h0)
+          fail($sformatf("write through rst_n left %h", data));
+      end
+      csr_expect(REG_CTRL, 32'h0);
+    end
+
+    // reg_rst_n through a write and through a read, and the register block keeps its contents
+    for (int step = 0; step < sweep_steps; step++) begin
+      bit write = step % 2 == 0;
+      int delay = step / 2;
+      logic [31:0] old_value = 32'h2000_0040 + 32'(step) * 32'h0004_0020;
+      value = 32'h7000_0000 + 32'(step) * 32'h0101_0040;
+      csr_write_word(REG_BASE_L_LO, old_value);
+      fork
+        csr_transfer(write, REG_BASE_L_LO, value, data, aborted, ack_time);
+        begin
+          @(posedge csr_req);
+          repeat (delay) @(posedge reg_clk);
+          #((step * 2710 % 9000) * 1ps);
+          fall_time = $realtime;
+          pulse_reg_rst(REG_RESET_CYCLES);
+        end
+      join
+      csr_read_at_release(REG_BASE_L_LO, data);
+      if (write && ack_time > 0.0 && ack_time < fall_time && data !== value)
+        fail($sformatf("write done before reg_rst_n was lost: %h, expected %h", data, value));
+      if (write && data !== value && data !== old_value)
+        fail($sformatf("write through reg_rst_n left %h, expected %h or %h", data, old_value, value));
+      if (!write && data !== old_value)
+        fail($sformatf("read through reg_rst_n changed the register to %h", data));
+      csr_expect(REG_ID, ID_VALUE);
+    end
+
+    // both resets together through a write
+    for (int step = 0; step < together_steps; step++) begin
+      value = 32'h3000_0000 + 32'(step) * 32'h0110_0020;
+      csr_write_word(REG_BASE_R_LO, 32'h0F0F_0F00);
+      fork
+        csr_transfer(1'b1, REG_BASE_R_LO, value, data, aborted, ack_time);
+        begin
+          @(posedge csr_req);
+          repeat (step) @(posedge reg_clk);
+          pulse_both();
+        end
+      join
+      csr_expect_at_release(REG_BASE_R_LO, 32'h0);
+      csr_expect(REG_STATUS, STATUS_DRAIN);
+    end
+
+    // test_mode passes both resets straight through, and a reset follows the return to functional mode
+    test_mode = 1'b1;
+    pulse_both();
+    csr_expect_at_release(REG_STATUS, STATUS_DRAIN);
+    csr_write_word(REG_BASE_L_HI, 32'h0000_0033);
+    csr_expect(REG_BASE_L_HI, 32'h0000_0033);
+    @(negedge clk);
+    test_mode = 1'b0;
+    pulse_both();
+
+    // a frame after all of it
+    check_reset_values(1'b1);
+    load_meshes(MESH_STAGED, MESH_STAGED);
+    start_frame(2, 3, 8 * 64, 8 * 64);
+    wait_targets();
+  endtask
+
+  // TEST: RESETS IN TRAFFIC
+  task automatic wait_in_flight(int beats);
+    int waited;
+    waited = 0;
+    while (u_fabric.outstanding < beats) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000)
+        fail($sformatf("never %0d beats in flight", beats));
+    end
+  endtask
+
+  task automatic test_traffic_resets();
+    logic [31:0] data;
+    int blocks;
+    blocks = 40;
+    start_bench(64, 6);
+    load_meshes(MESH_LENS, MESH_IDENTITY);
+    u_sink_left.configure(READY_RANDOM, 90, 32'h0BAD_F00D ^ 32'(seed));
+    u_sink_right.configure(READY_ALWAYS, 100, 32'h600D_CAFE ^ 32'(seed));
+
+    // rst_n alone, with reads in flight
+    start_frame(0, 1, 64 * blocks, 64 * blocks);
+    wait_targets();
+    wait_in_flight(48);
+    $display("rst_n with %0d beats in flight", u_fabric.outstanding);
+    pulse_rst(RESET_CYCLES);
+    csr_expect(REG_STATUS, STATUS_DRAIN);
+    check_reset_values(1'b1);
+    repeat (DRAIN_CYCLES + 64) @(posedge clk);
+    csr_expect(REG_STATUS, 32'h0);
+    if (!u_fabric.idle())
+      fail("reads from before rst_n still in flight after the drain");
+
+    // the next frame reads other buffers with the same mesh
+    start_frame(2, 3, 64 * blocks, 64 * blocks);
+    wait_targets();
+
+    // reg_rst_n alone keeps the registers and the frame
+    fork
+      csr_transfer(1'b0, REG_STATUS, 32'h0, data, ignored_abort, ignored_ack_time);
+      pulse_reg_rst(REG_RESET_CYCLES);
+    join
+    csr_expect_at_release(REG_CTRL, 32'h1);
+    csr_expect(REG_BASE_L_LO, image_base[2][31:0]);
+    csr_expect(REG_BASE_R_HI, 32'(image_base[3][39:32]));
+    csr_expect(REG_STATUS, STATUS_BUSY, 32'h0000_0303);
+    u_sink_left.expect_pixels(64 * (blocks + 20));
+    u_sink_right.expect_pixels(64 * (blocks + 20));
+    wait_targets();
+
+    // both resets together, with reads in flight
+    wait_in_flight(32);
+    pulse_both();
+    csr_expect_at_release(REG_STATUS, STATUS_DRAIN);
+    check_reset_values(1'b1);
+    start_frame(4, 5, 64 * blocks, 64 * blocks);
+    wait_targets();
+  endtask
+
+  // MAIN
+  initial begin
+    string name;
+    init_weights();
+    init_images();
+    if (!$value$plusargs("test=%s", name))
+      name = "workload";
+    test_name = name;
+    if ($value$plusargs("seed=%d", seed))
+      random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
+    // watchdog at about twice the run's length
+    if (!$value$plusargs("cycles=%d", cycle_limit))
+      cycle_limit = name == "stalls" ? 120000 : 80000;
+    begin
+      int latency;
+      if (!$value$plusargs("latency=%d", latency))
+        latency = 100;
+      u_fabric.configure(latency, 16, name == "stalls" ? 80 : 100, 5, 32'hC0FF_EE11 ^ 32'(seed));
+    end
+    $display("test %s, seed %0d, clk %0.3f ns, reg_clk %0.3f ns", name, seed, period_ns, reg_period_ns);
+    case (name)
+      "workload": test_workload();
+      "fabric": test_fabric();
+      "stalls": test_stalls();
+      "registers": test_registers();
+      "resets": test_resets();
+      "traffic_resets": test_traffic_resets();
+      default: fail($sformatf("no test named %s", name));
+    endcase
+    u_fabric.report();
+    $display("checked %0d left and %0d right pixels in %0d cycles", u_sink_left.received, u_sink_right.received, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
