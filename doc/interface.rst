@@ -11,35 +11,35 @@ both are 1. Every output comes from a register.
 Top ports
 ---------
 
-================================  ===  =====  ========  ==========================================
-port                              dir  width  clock     use
-================================  ===  =====  ========  ==========================================
-``clk``                           in   1                pixel clock, 909 ps
-``rst_n``                         in   1      async     pixel clock reset, active low
-``reg_clk``                       in   1                register clock, 10 ns
-``reg_rst_n``                     in   1      async     register clock reset, active low
-``test_mode``                     in   1      static    1 in shift mode, bypasses reset synchronizers
-``scan_en``                       in   1      ``clk``   scan shift enable
-``scan_in``                       in   69     ``clk``   scan chain inputs (68 on ``reg_clk``)
-``scan_out``                      out  69     ``clk``   scan chain outputs (68 on ``reg_clk``)
-``fab_req_valid``                 out  1      ``clk``   tile request valid
-``fab_req_ready``                 in   1      ``clk``   tile request ready
-``fab_req_data``                  out  48     ``clk``   tile request, see below
-``fab_rsp_valid``                 in   1      ``clk``   response beat valid
-``fab_rsp_ready``                 out  1      ``clk``   response ready, low only in reset
-``fab_rsp_data``                  in   256    ``clk``   response beat, two bank words
-``pix_l_valid``, ``pix_r_valid``  out  1      ``clk``   output pixel valid, one stream per eye
-``pix_l_ready``, ``pix_r_ready``  in   1      ``clk``   output pixel ready
-``pix_l_data``, ``pix_r_data``    out  32     ``clk``   pixel, red 9:0, green 19:10, blue 29:20
-``pix_l_block_x``, ``pix_r_...``  out  9      ``clk``   block column in the eye, 0 to 359
-``pix_l_block_y``, ``pix_r_...``  out  9      ``clk``   band, 0 to 359
+================================  ===  =====  ===========  =============================================
+port                              dir  width  clock        use
+================================  ===  =====  ===========  =============================================
+``clk``                           in   1                   pixel clock, 909 ps
+``rst_n``                         in   1      async        pixel clock reset, active low
+``reg_clk``                       in   1                   register clock, 10 ns
+``reg_rst_n``                     in   1      async        register clock reset, active low
+``test_mode``                     in   1      static       1 in shift mode, bypasses reset synchronizers
+``scan_en``                       in   1      ``clk``      scan shift enable
+``scan_in``                       in   69     ``clk``      scan chain inputs (68 on ``reg_clk``)
+``scan_out``                      out  69     ``clk``      scan chain outputs (68 on ``reg_clk``)
+``fab_req_valid``                 out  1      ``clk``      tile request valid
+``fab_req_ready``                 in   1      ``clk``      tile request ready
+``fab_req_data``                  out  48     ``clk``      tile request, see below
+``fab_rsp_valid``                 in   1      ``clk``      response beat valid
+``fab_rsp_ready``                 out  1      ``clk``      response ready, low only in reset
+``fab_rsp_data``                  in   256    ``clk``      response beat, two bank words
+``pix_l_valid``, ``pix_r_valid``  out  1      ``clk``      output pixel valid, one stream per eye
+``pix_l_ready``, ``pix_r_ready``  in   1      ``clk``      output pixel ready
+``pix_l_data``, ``pix_r_data``    out  32     ``clk``      pixel, red 9:0, green 19:10, blue 29:20
+``pix_l_block_x``, ``pix_r_...``  out  9      ``clk``      block column in the eye, 0 to 359
+``pix_l_block_y``, ``pix_r_...``  out  9      ``clk``      band, 0 to 359
 ``csr_req``                       in   1      ``reg_clk``  register request, 4-phase
 ``csr_ack``                       out  1      ``reg_clk``  register acknowledge
 ``csr_write``                     in   1      ``reg_clk``  1 for a write
 ``csr_addr``                      in   12     ``reg_clk``  byte address, bits 1:0 ignored
 ``csr_wdata``                     in   32     ``reg_clk``  write data
 ``csr_rdata``                     out  32     ``reg_clk``  read data, valid while ``csr_ack`` is 1
-================================  ===  =====  ========  ==========================================
+================================  ===  =====  ===========  =============================================
 
 The fabric and register ports are at the north end of the spine and the pixel
 ports at the south end. Port budgets are 500 ps (``fab_``), 360 ps (``pix_``) and
@@ -61,7 +61,7 @@ The fabric answers each request with the tile's beats, in request order, on
 a beat is a bank word, four pixels in bits 119:0 and zero in bits 127:120. The
 spine never has more than 256 beats outstanding. ``fab_rsp_ready`` is 1 except
 in reset. The fabric must return every beat within 768 cycles of accepting its
-request.
+request, not counting cycles in which ``fab_rsp_ready`` is 0.
 
 For 1,024 cycles after each release of ``rst_n`` the spine keeps
 ``fab_req_valid`` at 0 and accepts and discards every response beat.
@@ -153,6 +153,7 @@ port                   dir  width  use
 ``treq_entry``         out  7      directory entry to fill
 ``treq_tile_x``        out  9      tile column in the eye's source frame
 ``treq_tile_y``        out  9      tile row
+``treq_block``         out  4      frame block number of the box, modulo 16
 ``px_grant``           in   1      one-cycle grant of one block
 ``px_stop``            in   1      pause the stream
 ``px_avail``           out  1      a complete block waits for a grant
@@ -215,12 +216,14 @@ Where requests meet
 =================================================  ===================================================
 case                                               outcome
 =================================================  ===================================================
-two or more slices request in one cycle            round robin over the eight slices; the
-                                                   order in which they reach the fabric is free
+two or more slices request in one cycle            earliest deadline first by block number and
+                                                   strip, then alternately between the eyes
 a tile is requested while its fill is pending      it hits the pending entry and adds a reference; no
                                                    second request; footprints wait for valid
 a fill and a read on one bank                      never in one cycle: reads use phases 0 to 2, fills
                                                    phase 3
+a miss on an entry whose fill is in flight         cannot happen: a pending entry keeps a reference
+                                                   until it is valid
 a miss on an entry that another block still uses   waits until the entry has no references
 mesh write while the broadcaster reads             cannot happen: writes during a frame are dropped
                                                    and set MESH_ERR

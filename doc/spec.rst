@@ -78,8 +78,11 @@ vertex bits    field
 =============  =================
 
 Output pixel (X, Y) lies in cell (cx, cy) = (X div 96, Y div 96) at offsets
-u = X mod 96 and v = Y mod 96. The weights are wu = 683 u and wv = 683 v (683 is
-65536 / 96, rounded), and ``>>>`` is an arithmetic shift right. For each
+u = X mod 96 and v = Y mod 96. The weights are wu = ceil(2048 u / 3) and
+wv = ceil(2048 v / 3), which is 65536 u / 96 rounded up, and ``>>>`` is an
+arithmetic shift right. Rounding the weight up makes an identity mesh, and any
+integer scale up to 10, reproduce exact coordinates; a plain 683 u overshoots by
+u / 3 and gives identity pixels a phase of 1 or 2 LSB from u = 32 on. For each
 coordinate of each channel, with a, b, c and d the values at vertices
 (cx, cy), (cx + 1, cy), (cx, cy + 1) and (cx + 1, cy + 1)::
 
@@ -134,13 +137,13 @@ Tile geometry and the cache
 The source frame is stored in tiles that are 8 rows tall at every size. With
 ``TILE_ENTRIES`` = E and P = 128 / E word pairs in a tile row:
 
-===  ======  =========  ==========  =====  ===========  ===============
+===  ======  =========  ==========  =====  ============  ===============
 E    P       tile       tile bytes  beats  tile columns  window (pixels)
-===  ======  =========  ==========  =====  ===========  ===============
-32   4       32 x 8     1024        32     90           128 x 64
-64   2       16 x 8     512         16     180          128 x 64
-128  1       8 x 8      256         8      360          128 x 64
-===  ======  =========  ==========  =====  ===========  ===============
+===  ======  =========  ==========  =====  ============  ===============
+32   4       32 x 8     1024        32     90            128 x 64
+64   2       16 x 8     512         16     180           128 x 64
+128  1       8 x 8      256         8      360           128 x 64
+===  ======  =========  ==========  =====  ============  ===============
 
 Planned is E = 64. With C = 360 / P tile columns, tile (tx, ty) of an eye lies
 at byte address ``base + (C ty + tx) 256 P``, where the base comes from the
@@ -208,9 +211,21 @@ The directory takes the tiles of a box one a cycle, in raster order:
   reference) and sends a tile request to the spine;
 - a miss on an entry with references waits until they are released.
 
-The block's last footprint (pixel 63, blue) releases one reference on every
-entry that its box covers. A footprint leaves the footprint queue only when the
-entries of all its tiles are valid.
+The block's last footprint (pixel 63) releases one reference on every entry
+that its box covers, when it enters the read phases.
+
+A footprint leaves the footprint queue only when the walk of its block's box has
+finished and the entries of all its tiles are valid. Until the walk reaches an
+aliasing tile, its entry can still be valid with an older block's tile, so the
+valid bit alone would let the first footprint after a band wrap read the wrong
+tile.
+
+The block's last footprint also waits until every entry of its box is valid. A
+tile of the box that no footprint reads (the box has a margin and is the hull of
+three channels) could otherwise still be in flight at the release, and a later
+miss would take its entry while the old tile's beats are on their way. A
+pending entry therefore always holds a reference, and every read of a frame is
+filled before the frame ends.
 
 A miss that waits can only wait on an older block, since boxes are taken in
 block order and a box never covers one entry twice. The older block needs
@@ -292,6 +307,14 @@ is 24 tiles (384 beats). The lead is sized on it: 15 cycles of request path, 200
 of fabric latency, 384 beats and 9 of fill make 608 cycles, against 768 cycles
 (three blocks) of prefetch lead.
 
+At a band wrap the first blocks of the next band often map onto entries that
+the last blocks of the band still hold, because a strip's source width is not a
+multiple of the 128-pixel window. Their misses wait for those blocks, so a band
+wrap can cost up to one fabric round trip (about 1% of a band). A strongly
+curved lens mesh also needs far more than three tile rows in some bands (up to
+about 2.4 beats a cycle over eight slices), and the fabric port then sets the
+rate there.
+
 The sustained target is at least 1.9 pixels a cycle over one 8-line band of both
 eyes (46,080 pixels), counted from frame start to the last pixel of the band.
 Full rate is 23,040 cycles, so the target leaves 1,210 cycles for the start of
@@ -333,13 +356,47 @@ Reading a row takes 16 mesh words and 32 bus cycles, far less than a band.
 Fabric read channel
 -------------------
 
-The spine takes the slices' tile requests round robin. It keeps at most 256
-beats outstanding (16 tiles at E = 64, 8 at 32 and 32 at 128) with a tag FIFO of
-32 (slice, entry) pairs, and returns a credit for each beat accepted. Responses
-come in request order. The slice, entry and beat index come from the FIFO head,
+The spine serves the slices' tile requests earliest deadline first. The eye
+port needs block n of strip s at about slot 4 n + s of the eye's stream, the
+same slot in both eyes. Each request therefore carries the frame block number of
+the box that made it, modulo 16 (``treq_block``), and the arbiter compares the
+oldest request of each slice by the key (n mod 16, strip). Request a goes before
+request b when (a.n - b.n) mod 16, read as a signed 4-bit value, is negative, or
+when it is 0 and a has the lower strip. Equal keys belong to the two eyes'
+slices of one strip, and the arbiter alternates between them round robin. The
+compare is registered, which adds one cycle to the request path (13 cycles from
+the directory to ``fab_req_valid``).
+
+The compare is exact while the requests lie within 8 consecutive block numbers.
+Inside an eye they lie within 7 (n to n + 6), for three reasons:
+
+- Collector order. While the collector waits for block n of some strip, the
+  oldest unsent block of every slice of the eye is n or n + 1.
+- Two packer buffers. A request is pending only for a block that is not complete,
+  and a slice's oldest incomplete block is at most two after its oldest unsent one.
+- Three blocks of prefetch. The directory holds boxes at most three blocks ahead
+  of the slice's oldest incomplete block.
+
+The two eye ports are independent, so no such bound holds between the eyes.
+While both ports take pixels at the same rate the eyes stay close, because
+the eye that falls behind has the earlier requests and is served first. When one
+port is held back, the other eye can run 8 or more blocks ahead. The arbiter
+therefore finds the earliest request of each eye first, and then compares only
+these two. When that compare does not decide (equal keys, or keys exactly 8
+blocks apart) it alternates between the eyes. Requests of different eyes may
+then be served in the wrong order, but the order inside each eye stays exact and
+a grant is never withheld while a request is pending and the credits allow it.
+
+The spine keeps at most 256 beats outstanding (16 tiles at E = 64, 8 at 32 and
+32 at 128) with a tag FIFO of 32 (slice, entry) pairs, and returns a credit for
+each beat accepted. Responses come in request order. The slice, entry and beat index come from the FIFO head,
 which is known a cycle ahead, so they are registered with the port data.
 
-The fabric returns every beat within 768 cycles of accepting its request. After
+The fabric returns every beat within 768 cycles of accepting its request, not
+counting cycles in which ``fab_rsp_ready`` is 0, since a reset can be longer
+than the bound. The tag FIFO pops in the cycle that takes a tile's last beat, so
+at 128 entries, where 32 tiles of 8 beats use both the credits and the FIFO
+exactly, credits alone keep the FIFO within its depth. After
 each release of ``rst_n`` the spine keeps ``fab_req_valid`` low for 1,024 cycles
 and accepts and discards every beat that arrives (``STATUS.DRAIN``). Reads that
 were in flight before the reset therefore never meet a new request. Tile
@@ -387,17 +444,17 @@ register state; the requester sees one acknowledge.
 ``csr_ack`` falls and ``csr_rdata`` clears. The ``clk`` side ends its half of a
 handshake in progress when it sees ``csr_req`` low. Register contents are kept.
 
-==============  ============  =============================================
-reset           minimum       derivation
-==============  ============  =============================================
-``rst_n``       48 ``clk``    2 synchronizer stages, 3 stages of the slice
-                cycles        reset pipe and the slice's own input register,
-                              and 3 ``reg_clk`` cycles (33 ``clk`` cycles) for
-                              the acknowledge synchronizer to see the
-                              ``clk`` side in reset
-``reg_rst_n``   4 ``reg_clk`` 2 synchronizer stages and the acknowledge
-                cycles        synchronizer's 2 stages
-==============  ============  =============================================
+==============  ==============  =============================================
+reset           minimum         derivation
+==============  ==============  =============================================
+``rst_n``       48 ``clk``      2 synchronizer stages, 3 stages of the slice
+                cycles          reset pipe and the slice's own input register,
+                                and 3 ``reg_clk`` cycles (33 ``clk`` cycles) for
+                                the acknowledge synchronizer to see the
+                                ``clk`` side in reset
+``reg_rst_n``   4 ``reg_clk``   2 synchronizer stages and the acknowledge
+                cycles          synchronizer's 2 stages
+==============  ==============  =============================================
 
 Modes
 -----
@@ -435,3 +492,73 @@ A mesh SRAM word holds vertices 2 m (bits 119:0) and 2 m + 1 (bits 247:128) of
 its half of the eye's mesh. Vertex index ``32 row + column`` is in SRAM
 ``index div 512`` of the eye, word ``(index mod 512) >> 1``. A mesh write reads
 the word and writes it back with one vertex replaced.
+
+Floorplan
+---------
+
+We draw the slice master for the left side, with the spine to the east, and
+place it R0 on the left and MY on the right. All its pins lie on the east edge
+on M4 and M6, so the mirror keeps their y positions on the top's tracks.
+
+Slice outline. The eight banks take 8 x 16.72 x 84 = 11,236 um2. With about
+5,100 um2 of cells, 53% starting utilization gives a core of about
+30,800 um2, for example 133 x 232 um (aspect 1.74, long edge on the spine). The
+outline is recomputed from each synthesis by the floorplan script.
+
+- The banks sit in two rows of four, flush with the north and south edges, as
+  bank pairs facing each other: an MY bank, a pin channel of about 22 um and an
+  R0 bank. Two pairs take 2 x (2 x 16.72 + 22) = 111 um of the width.
+- The east column of about 22 um holds the pins, the port registers and the
+  fill input only.
+- The centre band between the bank rows, about 232 - 2 x 84 = 64 um tall, holds
+  the crossbar and filter in its west half and the interpolator, directory and
+  packer in its east half.
+- Bank address and fill registers sit in the pin channels.
+
+M6 reservation. A third of the M6 tracks over each slice belongs to the display
+processor's routes. These are six horizontal bands of about 13 um, three over
+each bank row, with slice M6 straps between them, so no cell is more than about
+7 um of M5 from an M6 strap. The centre band keeps all of M6. The slice neither
+routes nor straps M6 in the bands, and its abstract leaves them open. Slices
+route M1 to M6, and the top routes up to M7. M8 and M9 carry power.
+
+Top outline. Four slice rows on each side with 12 um channels give
+4 x 232 + 3 x 12 = 964 um of height. The spine is about 60 um wide, so the die
+is about 2 x 133 + 60 = 326 um wide. The four mesh SRAMs stand in one column at
+mid-spine (4 x 84 = 336 um), the left eye's with pins to the west and the right
+eye's to the east. The fabric port, register port, request arbiter and fill
+router are at the north end, and the collectors and pixel ports at the south
+end.
+
+Power. The slice has M1 and M2 rails and M5 and M6 straps, and its supply pins
+are its M6 straps. The top has M7 straps and an M8 and M9 mesh, fed from a bump
+array with each rail's bumps 50 um apart. Estimated power is about 35 mW a slice
+and 300 mW in all. The 2.5% static drop of each rail is shared out as 0.8%
+inside the slice and 1.7% at the top, since the two drops add.
+
+Timing budgets
+--------------
+
+One slice constraint set and one set of slice port budgets serve all eight
+instances. The spine register on each side of a slice port sits within about
+30 um of the pin. The first budget gives 55% of the period outside the slice
+(500 ps) and 45% inside (409 ps), with 20 ps of hold on inputs and outputs.
+After the first flat run with extracted parasitics the budget is revised once,
+from the worst flat port slack over the eight contexts.
+
+Top port budgets are 500 ps (``fab_``), 360 ps (``pix_``) and 4.5 ns on
+``reg_clk`` (``csr_``), counted from the mean clock arrival.
+
+Scan
+----
+
+=====  =======  ======================================================
+level  chains   ports
+=====  =======  ======================================================
+slice  8        slice ``scan_in[7:0]`` and ``scan_out[7:0]``
+top    69       slice k (l0 to l3 are 0 to 3, r0 to r3 are 4 to 7) uses
+                top chains 8k to 8k + 7; chains 64 to 67 are the spine's
+                ``clk`` flops and chain 68 its ``reg_clk`` flops
+=====  =======  ======================================================
+
+A slice holds about 12,000 flops, so its eight chains stay under 2,000 each.

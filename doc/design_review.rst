@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+who had only the requirements and the plan. They worked concrete cases through
+it and reported faults that they could show. A second reading of the plan
+against the requirements added cases S1 to S6. Each row gives the failing case,
+its severity, the fix and the test or run that covers it.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A beat captured in the slice input register in the cycle in which the
+       bank pair registers load misses that slot and is written at edge 10.
+     - high
+     - Slice, entry and beat are registered with the port data, since the tag
+       FIFO head is known a cycle early. Each beat is captured straight into
+       its pair's fill register (edge 4) and written at the next fill slot
+       (edges 5 to 8).
+     - Latency monitors (fill, every slice, beats in all four slot phases).
+   * - R2
+     - At a band wrap the next band's first box takes an entry whose tile the
+       current block still needs, since only queued footprints held
+       references.
+     - high
+     - Each box adds a reference to every entry that it covers, and the block's
+       last footprint releases them. A miss allocates only an entry with no
+       references.
+     - Bench run with an aliasing mesh across a band wrap; directory pipeline
+       model with two aliasing blocks in flight.
+   * - R3
+     - The box went out when the block started, so the lead was the footprint
+       queue depth, and the 24-tile column burst stalled the last slice.
+     - high
+     - The corner pass sends boxes three blocks (768 cycles) ahead through a
+       3-deep box FIFO and continues into the next band. The lead is sized on
+       15 + 200 + 384 + 9 = 608 cycles.
+     - Workload run (rate from frame start) and the 200-cycle fabric run.
+   * - R4
+     - Without a stop a granted slice streams its whole block, and a falling
+       ready overflows a small skid FIFO.
+     - high
+     - ``px_stop`` pauses the packer mid-block; the skid FIFO (16 entries) covers
+       the stop round trip; grants follow the collector's schedule.
+     - Bench run with ready held low for 100 to 1,000 cycles at every pixel
+       offset, and random ready.
+   * - R5
+     - At 32 and 128 entries the beat rule, bank address and credits lose rows
+       or rate.
+     - high
+     - Tiles are 8 rows tall at every size; beat k holds row
+       (k mod 4) + 4 (k div 4P) and pair (k div 4) mod P; credits are 256
+       beats with a 32-deep tag FIFO.
+     - Bench workload and fabric runs at 32 and 128 entries; model checks of
+       the beat order at every size.
+   * - R6
+     - Two wide reserved M6 bands left bank-row logic 7 um to 11 um of M5 from
+       any strap, above the slice's share of the drop.
+     - high
+     - Six bands of about 13 um, three over each bank row, with slice M6 straps
+       between them.
+     - Static IR of the slice on its grid; sign-off ir on the routed slice.
+   * - R7
+     - The east column is 22 um, too small for the packer, directory and vertex
+       store.
+     - medium
+     - The east column holds pins, port registers and the fill input only; the
+       rest goes to the centre band.
+     - Floorplan and global placement, density and congestion per region.
+   * - R8
+     - The kit's SRAM models OR each write into the old word, so reused
+       entries read old OR new.
+     - medium
+     - The project's own plain-overwrite models are used in every simulation
+       and named in sign-off.
+     - Bench run with entry reuse and complementary patterns.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - With row latencies that differ, a stop within about three cycles of the
+       strip 3 to strip 0 grant lets slice 0's first pixels reach the skid
+       FIFO ahead of slice 3's last ones.
+     - high
+     - Every row has the same stage count on the pixel path and on the grant
+       and stop path. The collector grants in its own time, counting only
+       cycles in which its stop is low, so pixels arrive in schedule order.
+     - Bench run with ready low at every pixel offset, including the handover
+       cycles.
+   * - S2
+     - Nothing said what the filter reads outside the source frame, so the
+       directory, crossbar, model and software could disagree.
+     - medium
+     - Edge repetition. The window is clamped into the frame and the crossbar
+       takes each outside tap from the clamped column or row.
+     - Bench run with a mesh that points outside the frame; model.
+   * - S3
+     - Reads in flight at a reset return after release and are taken as beats
+       of new requests.
+     - high
+     - After each release the spine keeps requests back for 1,024 cycles and
+       discards every beat that arrives; the fabric's bound is 768 cycles.
+     - Bench reset runs with a fabric that keeps its reads across the reset;
+       tile protocol model with a reset.
+   * - S4
+     - Frame change was undefined, and tiles of the old frame could hit in the
+       next one.
+     - high
+     - Frame start latches both bases and invalidates every directory; every
+       tile of a frame is filled before the frame ends; mesh writes during a
+       frame are dropped and set MESH_ERR.
+     - Register run (base change at the next frame, MESH_ERR).
+   * - S5
+     - A block whose boxes span more than the cache window waits on its own
+       reference and stops the eye.
+     - high
+     - Span limit: the corner pass skips the block's fetches, outputs it black
+       and sets SPAN_ERR.
+     - Bench span run; directory pipeline model with and without the limit.
+   * - S6
+     - Under round robin over the slices, the prefetch tiles of blocks 1 to 3
+       of some slices reach the fabric between the block 0 tiles of others. In
+       the workload run the start of a frame costs about 1,600 cycles, against
+       the 1,210 that the rate target leaves.
+     - high
+     - Each tile request carries its box's frame block number modulo 16, and
+       the spine serves requests earliest deadline first by block number and
+       strip, alternating between the eyes on equal keys.
+     - Workload run, rate figure.
