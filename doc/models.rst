@@ -32,16 +32,19 @@ run                                    result                                   
 =====================================  ==============================================  =========
 tile_protocol                          pass                                            178,556
 tile_dir                               pass                                            756,035
-tile_protocol without the drain        response beat with no read outstanding          1,690
-tile_protocol, frame start early       one read per pending entry fails                87
-tile_protocol, tag slot freed late     tag FIFO overflow                               43,403
-tile_dir without the span check        the slice is never stuck fails (deadlock)       545,613
-tile_dir without the walk gate         a footprint reads another tile                  669,743
-tile_dir without the box gate          a fill beat for an entry that does not wait     771,345
-tile_dir with only a pending wait      a read is outstanding when the frame ends       799,445
+tile_protocol without the drain        response beat with no read outstanding          1,879
+tile_protocol, frame start early       one read per pending entry fails                45
+tile_protocol, tag slot freed late     tag FIFO overflow                               28,831
+tile_dir without the span check        the slice is never stuck fails (deadlock)       554,957
+tile_dir without the walk gate         a footprint reads another tile                  655,705
+tile_dir without the box gate          a fill beat for an entry that does not wait,    768,678
+                                       or a read outstanding at frame end
+tile_dir with only a pending wait      a read is outstanding when the frame ends       784,674
 =====================================  ==============================================  =========
 
-Every run ends in under three minutes.
+The figures are from ``make model THREADS=2 -j2`` on the models as committed
+with this note. Every run ends in under two minutes; the whole target takes
+about six.
 
 What they found
 ---------------

@@ -35,7 +35,8 @@ edit.tile_dir.no_walk_gate           = s/^\( *WALK_GATE *:\) true;/\1 false;/
 expect.tile_dir.no_walk_gate         = footprint reads another tile
 
 edit.tile_dir.no_box_gate            = s/^\( *BOX_GATE *:\) true;/\1 false;/
-expect.tile_dir.no_box_gate          = fill beat for an entry that does not wait for its tile
+# Either failure of the missing gate may be found first.
+expect.tile_dir.no_box_gate          = fill beat for an entry that does not wait for its tile|no read is outstanding when the frame ends
 
 edit.tile_dir.pending_wait           = s/^\( *BOX_GATE *:\) true;/\1 false;/; s/^\( *PENDING_WAIT *:\) false;/\1 true;/
 expect.tile_dir.pending_wait         = invariant "no read is outstanding when the frame ends" failed
@@ -87,7 +88,7 @@ $(BUILD)/%.pass: $(BUILD)/%.bin
 $(BUILD)/%.cex: $(BUILD)/%.bin
 	@echo "checking $* for its counterexample"
 	@if $< > $(BUILD)/$*.log 2>&1; then echo "$* found no counterexample"; exit 1; fi
-	@grep -qF -- '$(expect.$*)' $(BUILD)/$*.log || { tail -n 40 $(BUILD)/$*.log; echo "$* failed for another reason"; exit 1; }
+	@grep -qE -- '$(expect.$*)' $(BUILD)/$*.log || { tail -n 40 $(BUILD)/$*.log; echo "$* failed for another reason"; exit 1; }
 	@touch $@
 
 clean:
