@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and
 who had only the requirements and the plan. They worked concrete cases through
 it and reported faults that they could show. A second reading of the plan
-against the requirements added cases S1 to S6. Each row gives the failing case,
-its severity, the fix and the test or run that covers it.
+against the requirements added cases S1 to S5. Cases D1 to D5 were found later
+in our own runs and models, and changed the architecture; they have not had a
+review of their own yet. Each row gives the failing case, its severity, the fix
+and the test or run that covers it.
 
 Plan review
 -----------
@@ -137,13 +139,55 @@ Second reading
      - Span limit: the corner pass skips the block's fetches, outputs it black
        and sets SPAN_ERR.
      - Bench span run; directory pipeline model with and without the limit.
-   * - S6
-     - Under round robin over the slices, the prefetch tiles of blocks 1 to 3
-       of some slices reach the fabric between the block 0 tiles of others. In
-       the workload run the start of a frame costs about 1,600 cycles, against
-       the 1,210 that the rate target leaves.
+
+Found in our own runs
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - D1
+     - The start of a frame cost about 1,600 cycles in the workload run,
+       against the 1,210 that the rate target leaves. Under round robin the
+       prefetch tiles of blocks 1 to 3 of some slices reached the fabric
+       between the block 0 tiles of others, a block waited for its whole box,
+       and the first request waited for two whole mesh rows.
      - high
-     - Each tile request carries its box's frame block number modulo 16, and
-       the spine serves requests earliest deadline first by block number and
-       strip, alternating between the eyes on equal keys.
+     - Tile requests carry their box's block number modulo 16 and are served
+       earliest deadline first; a pixel issues as soon as its own tiles are
+       valid; mesh rows 0 and 1 are broadcast together, column by column.
      - Workload run, rate figure.
+   * - D2
+     - With the valid bit alone, the first footprint after an aliasing release
+       reads the old tile one cycle before the walk reallocates its entry.
+     - high
+     - A footprint also waits until its box has been walked.
+     - Directory pipeline model (walk gate counterexample); bench fabric run
+       with the aliasing mesh.
+   * - D3
+     - A box tile that no footprint reads can still be in flight when the block
+       releases it; a later miss takes the entry while the old beats arrive,
+       and reads can remain at frame end.
+     - high
+     - The block's last footprint waits until its whole box is valid.
+     - Directory pipeline model (box gate counterexample). A bench test with a
+       slow fabric on one tile is planned.
+   * - D4
+     - A reset longer than the fabric's 768-cycle bound lets old reads return
+       after the 1,024-cycle drain if the bound counts reset cycles.
+     - medium
+     - The bound counts only cycles in which ``fab_rsp_ready`` is 1.
+     - Tile protocol model (drain counterexample); bench reset runs.
+   * - D5
+     - At 128 entries the credits and the 32-entry tag FIFO fill together, so a
+       slot freed one cycle late lets the arbiter grant into a full FIFO.
+     - medium
+     - The tag FIFO pops in the cycle that takes a tile's last beat.
+     - Tile protocol model (late slot counterexample); bench runs at 128
+       entries.

@@ -269,7 +269,7 @@ edge  where
 ====  ====================================================================
 1     ``fab_rsp`` port register, with slice, entry and beat from the tag
       FIFO head (north end)
-2     spine stage at the north quarter of the spine
+2     spine stage at the middle of the spine
 3     spine stage beside the slice row
 4     fill register of the bank pair, in the slice
 5-8   SRAM write edge at the next fill slot
@@ -343,12 +343,17 @@ Vertex broadcast
 ----------------
 
 For each eye the broadcaster reads the mesh rows 0 to 30 in order and sends each
-row's 32 vertices, one a cycle, on the eye's vertex bus. Each slice keeps the
+row's 32 vertices, one a cycle, on the eye's vertex bus. Rows 0 and 1 go out
+together at frame start, column by column (row 0 and row 1 of column 0, then of
+column 1, and so on), so that the first cell of strip 0 is complete after 18
+vertices rather than 41. This brings the frame's first tile request about 24
+cycles earlier, which the sustained-rate target needs. Each slice keeps the
 nine vertex columns that its strip crosses (first column 0, 7, 15 and 22 for
 strips 0 to 3) in a store of three rows. A slice has three row credits at frame
 start. It returns one (``vtx_credit``) when its pixel pass starts the first band
 of cell row R + 1, which frees row R. The broadcaster sends a row only when
-every slice of the eye has a credit. The corner and pixel passes wait for the
+every slice of the eye has a credit, and the pair of rows 0 and 1 takes two.
+The corner and pixel passes wait for the
 rows that they need.
 
 Reading a row takes 16 mesh words and 32 bus cycles, far less than a band.

@@ -22,18 +22,27 @@ module spine_vertex_bcast (
   localparam logic [4:0] LAST_ROW = 5'd30;
 
   // ROW CREDITS
+  // Rows 0 and 1 go out together, column by column, so that the first cell
+  // of each strip is complete after two vertices per column and the corner
+  // pass can start early in the frame. That pair takes two credits.
   logic       active;     // rows left in this frame
   logic       sending;
+  logic       pair;       // sending rows 0 and 1 interleaved
+  logic       second;     // the current vertex is the pair's second row
   logic [4:0] row;
   logic [4:0] col;
+  logic [4:0] send_row;
+  logic [1:0] row_credits;
   logic [1:0] credits [4];
   logic       all_credits;
   logic       row_start;
 
+  assign row_credits = (row == 5'd0) ? 2'd2 : 2'd1;
+
   always_comb begin
     all_credits = 1'b1;
     for (int s = 0; s < 4; s++) begin
-      if (credits[s] == 2'd0)
+      if (credits[s] < row_credits)
         all_credits = 1'b0;
     end
   end
@@ -46,8 +55,10 @@ module spine_vertex_bcast (
         credits[s] <= '0;
       else if (frame_start)
         credits[s] <= 2'd3;
+      else if (row_start)
+        credits[s] <= credits[s] - row_credits + 2'(credit[s]);
       else
-        credits[s] <= credits[s] - 2'(row_start) + 2'(credit[s]);
+        credits[s] <= credits[s] + 2'(credit[s]);
     end
   end
 
@@ -56,33 +67,44 @@ module spine_vertex_bcast (
     if (!rst_n) begin
       active <= 1'b0;
       sending <= 1'b0;
+      pair <= 1'b0;
+      second <= 1'b0;
       row <= '0;
       col <= '0;
     end else if (frame_start) begin
       active <= 1'b1;
       sending <= 1'b0;
+      pair <= 1'b0;
+      second <= 1'b0;
       row <= '0;
       col <= '0;
     end else if (row_start) begin
       sending <= 1'b1;
+      pair <= (row == 5'd0);
+      second <= 1'b0;
       col <= '0;
+    end else if (sending && pair && !second) begin
+      second <= 1'b1;
     end else if (sending) begin
+      second <= 1'b0;
       col <= col + 5'd1;
       if (col == 5'd31) begin
         sending <= 1'b0;
-        row <= row + 5'd1;
+        row <= row + (pair ? 5'd2 : 5'd1);
         if (row == LAST_ROW)
           active <= 1'b0;
       end
     end
   end
 
+  assign send_row = row + 5'(second);
+
   // MESH READ
   // A word holds two vertices and is read once for each, so that the bus
   // register always takes read data in the cycle after its SRAM edge.
   assign read_valid = sending;
-  assign read_half = row[4];
-  assign read_word = {row[3:0], col[4:1]};
+  assign read_half = send_row[4];
+  assign read_word = {send_row[3:0], col[4:1]};
 
   // Read data arrives two edges after the request, with row and column
   // carried alongside.
@@ -98,7 +120,7 @@ module spine_vertex_bcast (
   end
 
   always_ff @(posedge clk) begin
-    delay_row <= {delay_row[0], row};
+    delay_row <= {delay_row[0], send_row};
     delay_col <= {delay_col[0], col};
   end
 
