@@ -163,7 +163,8 @@ module warp_slice #(
   );
 
   // TILE DIRECTORY
-  logic                  block_ready;
+  logic                  block_walked;
+  logic [TILE_ENTRIES-1:0] entry_valid;
   logic                  block_release;
   logic                  fill_done;
   logic [ENTRY_BITS-1:0] fill_done_entry;
@@ -188,7 +189,8 @@ module warp_slice #(
     .box_ty_hi(box_ty_hi),
     .box_span_err(box_span_err),
     .block_release(block_release),
-    .block_ready(block_ready),
+    .block_walked(block_walked),
+    .entry_valid(entry_valid),
     .fill_done(fill_done),
     .fill_done_entry(fill_done_entry),
     .req_valid(req_valid),
@@ -302,7 +304,8 @@ module warp_slice #(
     .fp_fy_b(fp_fy_b),
     .fp_pixel(fp_pixel),
     .fp_black(fp_black),
-    .block_ready(block_ready),
+    .block_walked(block_walked),
+    .entry_valid(entry_valid),
     .block_release(block_release),
     .pk_free(pk_free),
     .pk_reserve(pk_reserve),

@@ -38,7 +38,8 @@ module warp_tile_cache #(
   input  logic [5:0]   fp_pixel,
   input  logic         fp_black,
 
-  input  logic         block_ready,
+  input  logic         block_walked,
+  input  logic [TILE_ENTRIES-1:0] entry_valid,
   output logic         block_release,
 
   input  logic         pk_free,
@@ -57,6 +58,8 @@ module warp_tile_cache #(
 
   localparam int PAIR_BITS = 7 - ENTRY_BITS;       // log2 of the word pairs in a tile row
   localparam int LAST_BEAT = 1024 / TILE_ENTRIES - 1;
+  localparam int COL_BITS = ENTRY_BITS - 3;
+  localparam int COL_LOW = 3 + PAIR_BITS;          // log2 of the tile width
 
   // Fields of one channel's footprint that the slot keeps
   typedef struct packed {
@@ -67,6 +70,14 @@ module warp_tile_cache #(
     logic [5:0] fx;
     logic [5:0] fy;
   } channel_t;
+
+  // Entry rows and columns under one channel's footprint
+  typedef struct packed {
+    logic [2:0]          row_top;
+    logic [2:0]          row_bottom;
+    logic [COL_BITS-1:0] col_left;
+    logic [COL_BITS-1:0] col_right;
+  } tiles_t;
 
   typedef struct packed {
     logic [1:0] channel;
@@ -86,6 +97,51 @@ module warp_tile_cache #(
     end
   end
 
+  // TILE LOOKUP
+  // The second word column is in the next tile when the first is the last word of its tile row.
+  function automatic tiles_t footprint_tiles(logic [6:0] xs, logic [5:0] ys);
+    footprint_tiles.row_top = ys[5:3];
+    footprint_tiles.row_bottom = ys[5:3] + {2'd0, (ys[2:0] > 3'd4)};
+    footprint_tiles.col_left = xs[6:COL_LOW];
+    footprint_tiles.col_right = xs[6:COL_LOW] + COL_BITS'((xs[1:0] != 2'd0) && (&xs[COL_LOW-1:2]));
+  endfunction
+
+  logic   look_head;                 // head footprint seen a cycle ago
+  logic   look_black;
+  tiles_t look_tiles [3];
+  logic   look_valid;
+  logic   tiles_ready;
+
+  // The entries under the head footprint are registered one cycle and looked up the next, so the
+  // phase 3 decision takes a flag from a register. The head changes only at a phase 3 edge and an
+  // entry turns valid only at a phase 1 edge, so a head present in phase 1 loses no slot.
+  always_ff @(posedge clk) begin
+    look_tiles[0] <= footprint_tiles(fp_xs_r[6:0], fp_ys_r[5:0]);
+    look_tiles[1] <= footprint_tiles(fp_xs_g[6:0], fp_ys_g[5:0]);
+    look_tiles[2] <= footprint_tiles(fp_xs_b[6:0], fp_ys_b[5:0]);
+    look_black <= fp_black;
+  end
+
+  always_comb begin
+    look_valid = 1'b1;
+    for (int c = 0; c < 3; c++) begin
+      look_valid &= entry_valid[{look_tiles[c].row_top, look_tiles[c].col_left}];
+      look_valid &= entry_valid[{look_tiles[c].row_top, look_tiles[c].col_right}];
+      look_valid &= entry_valid[{look_tiles[c].row_bottom, look_tiles[c].col_left}];
+      look_valid &= entry_valid[{look_tiles[c].row_bottom, look_tiles[c].col_right}];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      look_head <= 1'b0;
+      tiles_ready <= 1'b0;
+    end else begin
+      look_head <= fp_valid;
+      tiles_ready <= look_head && (look_black || look_valid);
+    end
+  end
+
   // ISSUE
   logic       issue;
   logic       issue_q;
@@ -95,7 +151,7 @@ module warp_tile_cache #(
   logic [5:0] slot_pixel;
   logic       slot_black;
 
-  assign issue = fp_valid && (phase == 2'd3) && !frame_start && block_ready && ((fp_pixel != 6'd0) || pk_free);
+  assign issue = fp_valid && (phase == 2'd3) && !frame_start && block_walked && tiles_ready && ((fp_pixel != 6'd0) || pk_free);
   assign fp_ready = issue;
 
   assign head_red = '{xs: fp_xs_r[6:0], ys: fp_ys_r[5:0], colsel: fp_colsel_r, rowsel: fp_rowsel_r, fx: fp_fx_r, fy: fp_fy_r};

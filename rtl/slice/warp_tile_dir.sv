@@ -16,7 +16,8 @@ module warp_tile_dir #(
   input  logic       box_span_err,
 
   input  logic       block_release,      // last footprint of the oldest block
-  output logic       block_ready,        // every tile of the oldest block is valid
+  output logic       block_walked,       // every tile of the oldest block is allocated to it
+  output logic [TILE_ENTRIES-1:0] entry_valid,
 
   input  logic       fill_done,
   input  logic [ENTRY_BITS-1:0] fill_done_entry,
@@ -77,7 +78,6 @@ module warp_tile_dir #(
   logic       box_take;
   logic       head_walked;
   logic [TILE_ENTRIES-1:0] head_cover;
-  logic [TILE_ENTRIES-1:0] entry_valid;
 
   assign walk_entry = {cur_ty[2:0], cur_tx[COL_BITS-1:0]};
   assign walk_tag_x = cur_tx[8:COL_BITS];
@@ -215,6 +215,8 @@ module warp_tile_dir #(
   end
 
   // OLDEST BLOCK
+  // Once the oldest box is walked, each entry that it covers holds its tile and keeps it until
+  // the release, so the cache can take a valid flag of such an entry without a tag compare.
   always_comb begin
     for (int e = 0; e < TILE_ENTRIES; e++) begin
       entry_valid[e] = (state[e] == ST_VALID);
@@ -226,9 +228,9 @@ module warp_tile_dir #(
   // The flag is one cycle old, so it is held low in the cycle after a release.
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start || block_release) begin
-      block_ready <= 1'b0;
+      block_walked <= 1'b0;
     end else begin
-      block_ready <= (count != 3'd0) && head_walked && ((head_cover & ~entry_valid) == '0);
+      block_walked <= (count != 3'd0) && head_walked;
     end
   end
 
