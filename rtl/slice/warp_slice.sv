@@ -164,6 +164,7 @@ module warp_slice #(
 
   // TILE DIRECTORY
   logic                  block_walked;
+  logic                  block_filled;
   logic [TILE_ENTRIES-1:0] entry_valid;
   logic                  block_release;
   logic                  fill_done;
@@ -190,6 +191,7 @@ module warp_slice #(
     .box_span_err(box_span_err),
     .block_release(block_release),
     .block_walked(block_walked),
+    .block_filled(block_filled),
     .entry_valid(entry_valid),
     .fill_done(fill_done),
     .fill_done_entry(fill_done_entry),
@@ -305,6 +307,7 @@ module warp_slice #(
     .fp_pixel(fp_pixel),
     .fp_black(fp_black),
     .block_walked(block_walked),
+    .block_filled(block_filled),
     .entry_valid(entry_valid),
     .block_release(block_release),
     .pk_free(pk_free),

@@ -39,6 +39,7 @@ module warp_tile_cache #(
   input  logic         fp_black,
 
   input  logic         block_walked,
+  input  logic         block_filled,
   input  logic [TILE_ENTRIES-1:0] entry_valid,
   output logic         block_release,
 
@@ -151,7 +152,10 @@ module warp_tile_cache #(
   logic [5:0] slot_pixel;
   logic       slot_black;
 
-  assign issue = fp_valid && (phase == 2'd3) && !frame_start && block_walked && tiles_ready && ((fp_pixel != 6'd0) || pk_free);
+  // The last pixel releases the box, so it waits until every tile of the box is valid, also
+  // one that no footprint reads: its fill could otherwise land in an entry taken over again.
+  assign issue = fp_valid && (phase == 2'd3) && !frame_start && block_walked && tiles_ready
+                 && ((fp_pixel != 6'd0) || pk_free) && ((fp_pixel != 6'd63) || block_filled);
   assign fp_ready = issue;
 
   assign head_red = '{xs: fp_xs_r[6:0], ys: fp_ys_r[5:0], colsel: fp_colsel_r, rowsel: fp_rowsel_r, fx: fp_fx_r, fy: fp_fy_r};

@@ -17,6 +17,7 @@ module warp_tile_dir #(
 
   input  logic       block_release,      // last footprint of the oldest block
   output logic       block_walked,       // every tile of the oldest block is allocated to it
+  output logic       block_filled,       // and every one of them is valid
   output logic [TILE_ENTRIES-1:0] entry_valid,
 
   input  logic       fill_done,
@@ -225,12 +226,20 @@ module warp_tile_dir #(
 
   assign head_walked = !walking || (walk_slot != head);
 
-  // The flag is one cycle old, so it is held low in the cycle after a release.
+  // The flags are one cycle old, so they are held low in the cycle after a release.
+  // An entry of the walked oldest box stays valid until the release, so an old
+  // block_filled is never too early.
+  logic head_filled;
+
+  assign head_filled = &(entry_valid | ~head_cover);
+
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start || block_release) begin
       block_walked <= 1'b0;
+      block_filled <= 1'b0;
     end else begin
       block_walked <= (count != 3'd0) && head_walked;
+      block_filled <= (count != 3'd0) && head_walked && head_filled;
     end
   end
 
