@@ -58,7 +58,8 @@ congestion-$(1):
 picture-$(1):
 	QT_QPA_PLATFORM=offscreen $(call pnr_make,$(1)) run OPENROAD_EXE=$(VIEW_EXE) \
 		RUN_SCRIPT=flow/scripts/save_picture.tcl RUN_LOG_NAME_STEM=picture \
-		PICTURE_DEF=build/$(1)/placed.def PICTURE_PNG=build/$(1)/placed.png
+		PICTURE_DEF=build/$(1)/placed.def PICTURE_PNG=$$(abspath $$(or $$(PICTURE_PNG),build/$(1)/placed.png)) \
+		PICTURE_WIDTH=$$(or $$(PICTURE_WIDTH),1600)
 
 clean-$(1):
 	rm -rf build/$(1)/pnr build/$(1)/placed.odb build/$(1)/placed.def build/$(1)/placed.v build/$(1)/placed.png
