@@ -7,21 +7,13 @@ import subprocess
 import sys
 import time
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tools"))
+import simulate  # noqa: E402
+
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 SLICES = ("l0", "l1", "l2", "l3", "r0", "r1", "r2", "r3")
 FILL_LIMIT = 9
 OUTPUT_LIMIT = 6
-
-# The kit's clock gate cell is given to sign-off from its Liberty. This run takes a
-# latch and an AND of the same function in its place.
-CLOCK_GATE_CELL = """module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
-  logic open_q;
-  always_latch
-    if (!CLK)
-      open_q = ENA | SE;
-  assign GCLK = CLK & open_q;
-endmodule
-"""
 
 FILL_LINE = re.compile(r"^LATENCY fill slice (\w+) beats (\d+) worst (\d+) seen (\S+)")
 OUTPUT_LINE = re.compile(r"^LATENCY output slice (\w+) pixels (\d+) worst (\d+) queued (\d+) queued_worst (\d+)")
@@ -31,7 +23,7 @@ ERROR_LINE = re.compile(r"^LATENCY errors (\d+)")
 def sources(build_dir, rtl_dir):
     cell = os.path.join(build_dir, "clock_gate_cell.sv")
     with open(cell, "w") as model:
-        model.write(CLOCK_GATE_CELL)
+        model.write(simulate.CLOCK_GATE_CELL)
     files = [cell]
     for path, suffix in ((os.path.join(rtl_dir, "common"), ".sv"), (os.path.join(rtl_dir, "slice"), ".sv"),
                          (os.path.join(rtl_dir, "spine"), ".sv"), (os.path.join(ROOT, "tb", "models"), ".v")):
@@ -47,21 +39,17 @@ def sources(build_dir, rtl_dir):
 
 
 def build(build_dir, rtl_dir, jobs):
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", str(jobs),
-               "--top-module", "skoll_warp_tb", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--x-initial", "unique", "--x-assign", "unique", "-CFLAGS", "-O1",
-               "-Mdir", os.path.join(build_dir, "obj"), "-o", "skoll_warp_latency"] + sources(build_dir, rtl_dir)
     log_path = os.path.join(build_dir, "build.log")
     started = time.time()
-    with open(log_path, "w") as log:
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=build_dir)
-    print("build: %s, %.0f s, log %s" % ("done" if result.returncode == 0 else "FAILED",
+    built = simulate.build(sources(build_dir, rtl_dir), "skoll_warp_tb", os.path.join(build_dir, "obj"),
+                           "skoll_warp_latency", log_path, jobs)
+    print("build: %s, %.0f s, log %s" % ("done" if built else "FAILED",
                                           time.time() - started, log_path))
-    if result.returncode != 0:
+    if not built:
         with open(log_path) as log:
             lines = log.read().splitlines()
         print("\n".join(line for line in lines if "%Error" in line)[:4000])
-    return result.returncode == 0
+    return built
 
 
 def run(build_dir, run_text, seed, extra):

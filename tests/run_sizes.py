@@ -9,6 +9,9 @@ import sys
 import tomllib
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "tools"))
+import simulate  # noqa: E402
+
 SIZES = (32, 128)
 PACKAGE = "rtl/common/skoll_pkg.sv"
 TOP = "rtl/spine/skoll_warp.sv"
@@ -20,17 +23,6 @@ WANTED = ("test=workload", "test=fabric")
 FALLBACK_RUNS = ["+test=workload +reg_period_ns=1.25",
                  "+test=fabric +latency=200 +reg_period_ns=1.25 +seed=2"]
 FALLBACK_BENCH = ["tb/warp_bench_pkg.sv", "tb/fabric_model.sv", "tb/pixel_sink.sv", "tb/skoll_warp_tb.sv"]
-
-# The clock gate wrapper instantiates the kit's gate, which sign-off models from its Liberty.
-CELL_MODELS = """module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
-  logic open_q;
-  always_latch
-    if (!CLK)
-      open_q = ENA | SE;
-  assign GCLK = CLK & open_q;
-endmodule
-"""
-
 
 def sources():
     """RTL, macro models and bench files, and the runs, as the sign-off configuration lists them."""
@@ -55,8 +47,8 @@ def sources():
     return rtl, models, bench, runs
 
 
-# The slices take TILE_ENTRIES from the package constant. Before the package existed it was the default of
-# the top's parameter, and only then is the top edited.
+# The slices take TILE_ENTRIES from the package constant. A tree without the package still has it as the default
+# of the top's parameter, which is then edited instead.
 def resized_copy(entries, folder):
     source = PACKAGE if Path(PACKAGE).exists() else TOP
     pattern = r"((?:localparam|parameter)\s+(?:int\s+(?:unsigned\s+)?)?TILE_ENTRIES\s*=\s*)64\b"
@@ -74,19 +66,15 @@ def build(entries, rtl, models, bench, jobs, build_dir):
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
     cells = folder / "cells.sv"
-    cells.write_text(CELL_MODELS)
+    cells.write_text(simulate.CLOCK_GATE_CELL)
     original, copy = resized_copy(entries, folder)
-    if original not in rtl:
-        rtl = [original] + rtl
+    if original == PACKAGE:
+        rtl = [PACKAGE] + [path for path in rtl if path != PACKAGE]
     files = [str(cells)] + [str(copy) if path == original else path for path in rtl] + models + bench
-    verilate = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--x-initial", "unique", "--x-assign", "unique",
-                "--top-module", BENCH_TOP, "-o", "bench", "--Mdir", str(folder / "obj"), "-j", str(jobs),
-                "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1", *files]
     log = folder / "build.log"
-    with open(log, "w") as output:
-        done = subprocess.run(verilate, stdout=output, stderr=subprocess.STDOUT)
-    if done.returncode:
+    options = ["-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY"]
+    built = simulate.build(files, BENCH_TOP, folder / "obj", "bench", log, jobs, options)
+    if not built:
         raise SystemExit(f"TILE_ENTRIES {entries}: the bench does not build; see {log}")
     return folder / "obj" / "bench"
 
