@@ -1,0 +1,61 @@
+export DESIGN_NAME = skoll_warp
+export PLATFORM    = asap7
+
+# NETLIST AND CONSTRAINTS
+# The slice's views are estimates from its placed layout until it is routed.
+export SYNTH_NETLIST_FILES ?= build/skoll_warp/synth/synth.v
+export SDC_FILE            ?= constraints/skoll_warp.sdc
+export TIMING_MODE          = layout
+export CORNER               = WC
+export ASAP7_USE_VT         = LVT SLVT
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                              build/warp_slice/abstract/warp_slice.lef
+export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                              $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+                              build/warp_slice/abstract/warp_slice_slow.lib
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
+
+# FLOORPLAN
+export TOP_SLICE_MASTER  = warp_slice
+export TOP_MESH_MASTER   = fakeram7_256x256
+export TOP_SLICE_ROWS    = 4
+export TOP_CHANNEL       = 12
+export TOP_MESH_STRIP    = 22
+export TOP_TRACK_PITCH   = 0.192
+export TOP_REGION_DENSITY    = 0.5
+export TOP_REGION_MIN_HEIGHT = 20
+export PRE_FLOORPLAN_TCL = flow/scripts/top_outline.tcl
+export FOOTPRINT_TCL     = flow/scripts/top_regions.tcl
+export MACRO_PLACE_HALO  = 2 2
+export MACRO_PLACEMENT_TCL = flow/scripts/top_macros.tcl
+export PDN_TCL           = flow/scripts/top_pdn.tcl
+
+# PINS
+export TOP_PIN_STEP_M5 = 2
+export TOP_PIN_STEP_M7 = 2
+export TOP_PIN_LENGTH  = 0.5
+export POST_PDN_TCL    = flow/scripts/top_pins.tcl
+
+# SCAN
+# The reset synchronizers and the four port flops with an asynchronous clear
+# keep their flops, which have no scan twin. Ports 64 to 67 carry the
+# spine's clk chains and port 68 its reg_clk chain.
+export SCAN_FLOP_MAP      = DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+export SCAN_KEEP_CELLS    = ICG* DHL* DLL* DFFASRHQNx1
+export SCAN_CHAIN_CLOCKS  = clk clk clk clk reg_clk
+export SCAN_SYNC_FIRST    = *_sync.stage1*
+export SCAN_MAX_CHAIN     = 2000
+export SCAN_LANE_PITCH    = 10
+export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.5
+
+# TIMING REPAIR AFTER PLACEMENT
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/scripts/dont_use.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
