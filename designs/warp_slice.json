@@ -65,7 +65,8 @@
   "spec": "doc/spec.rst",
   "model": "model/skoll_warp_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeram7_256x256"
   ],
   "platform": "asap7",
   "flow": {

@@ -20,6 +20,11 @@ vars = { TIMING_MODE = "shift" }
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# The spine around the slice in its bench reads the mesh SRAMs
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
