@@ -73,6 +73,10 @@ $(foreach level,$(LEVELS),$(eval $(call pnr_level,$(level))))
 abstract-warp_slice:
 	$(call pnr_make,warp_slice) run RUN_SCRIPT=flow/scripts/write_abstract.tcl \
 		RUN_LOG_NAME_STEM=abstract ABSTRACT_DIR=build/warp_slice/abstract
+	$(call pnr_make,warp_slice) run RUN_SCRIPT=flow/scripts/write_timing_view.tcl CORNER=TC \
+		VIEW_NAME=typical RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_DIR=build/warp_slice/abstract
+	$(call pnr_make,warp_slice) run RUN_SCRIPT=flow/scripts/write_timing_view.tcl CORNER=BC \
+		VIEW_NAME=fast RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_DIR=build/warp_slice/abstract
 
 # TIMING REPAIR AFTER PLACEMENT
 # What timing repair leaves of the placed design, for the placed timing report
