@@ -8,7 +8,7 @@ LEVELS := warp_slice skoll_warp
 SIGNOFF_CORES ?= 8
 
 .PHONY: all ci test-model model bench sizes latency check-floorplan equivalence-placed early signoff
-.PHONY: $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+.PHONY: $(addprefix early-,$(LEVELS))
 
 all: synth place-warp_slice abstract-warp_slice place-skoll_warp
 
@@ -19,9 +19,21 @@ ci:
 test-model:
 	python3 -m pytest -q tests/test_model.py
 
-# Bench, mutants and coverage as the sign-off command runs them
-bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/$*.bench
+# Bench and mutants as the sign-off command runs them. The top's mutants are
+# drawn over every module, the slice's included, so the slice runs its bench only.
+BENCH_CHECKS_warp_slice := lock,design,bench
+BENCH_CHECKS_skoll_warp := lock,design,bench,mutants
+
+bench: $(addprefix bench-,$(LEVELS))
+
+# Explicit rules, since make applies no pattern rule to a phony target
+define bench_level
+.PHONY: bench-$(1)
+bench-$(1):
+	signoff run signoff/$(1).toml --only $$(BENCH_CHECKS_$(1)) -j $$(SIGNOFF_CORES) --out build/signoff/$(1).bench
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call bench_level,$(level))))
 
 # The placed slice after scan stitching, against its RTL
 equivalence-placed:
