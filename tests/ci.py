@@ -10,6 +10,7 @@ STEPS = [
     ("top bench", ["make", "bench-skoll_warp"]),
     ("slice synthesis", ["make", "synth-warp_slice"]),
     ("slice placement", ["make", "place-warp_slice"]),
+    ("slice views", ["make", "abstract-warp_slice"]),
     ("floorplan and scan targets", ["make", "check-floorplan"]),
     ("slice equivalence", ["make", "equivalence-placed"]),
     ("slice early sign-off", ["make", "early-warp_slice"]),

@@ -1,4 +1,4 @@
-// Separable Catmull-Rom filter of one channel footprint a cycle, four stages deep.
+// Separable Catmull-Rom filter of one channel footprint a cycle, five stages deep.
 module warp_bicubic (
   input  logic         clk,
   input  logic         rst_n,
@@ -88,12 +88,26 @@ module warp_bicubic (
   end
 
   // VERTICAL PASS
-  // Rows 0 and 1 and rows 2 and 3 are summed a stage before the whole.
-  logic signed [27:0] upper_sum;
-  logic signed [27:0] lower_sum;
+  // The products of the rows are registered, then summed in pairs, then as a
+  // whole. Every product and partial sum fits 28 signed bits.
+  logic               p_valid;
+  logic [9:0]         p_tag;
+  logic signed [27:0] p_product [4];
 
-  assign upper_sum = h_weight_y[0] * h_row[0] + h_weight_y[1] * h_row[1];
-  assign lower_sum = h_weight_y[2] * h_row[2] + h_weight_y[3] * h_row[3];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p_valid <= 1'b0;
+    end else begin
+      p_valid <= h_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p_tag <= h_tag;
+    for (int i = 0; i < 4; i++) begin
+      p_product[i] <= h_weight_y[i] * h_row[i];
+    end
+  end
 
   logic               v_valid;
   logic [9:0]         v_tag;
@@ -104,14 +118,14 @@ module warp_bicubic (
     if (!rst_n) begin
       v_valid <= 1'b0;
     end else begin
-      v_valid <= h_valid;
+      v_valid <= p_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    v_tag <= h_tag;
-    v_upper <= upper_sum;
-    v_lower <= lower_sum;
+    v_tag <= p_tag;
+    v_upper <= p_product[0] + p_product[1];
+    v_lower <= p_product[2] + p_product[3];
   end
 
   // ROUND AND CLAMP

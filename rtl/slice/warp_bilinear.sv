@@ -1,4 +1,4 @@
-// Mesh interpolation of one coordinate along one output row, five stages deep.
+// Mesh interpolation of one coordinate along one output row, six stages deep.
 module warp_bilinear #(
   parameter int TAG_W = 4
 ) (
@@ -27,17 +27,17 @@ module warp_bilinear #(
   // less diff where u mod 3 is 2.
 
   // VALID PIPE
-  logic [4:0] valid;
+  logic [5:0] valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      valid <= 5'd0;
+      valid <= 6'd0;
     end else begin
-      valid <= {valid[3:0], in_valid};
+      valid <= {valid[4:0], in_valid};
     end
   end
 
-  assign out_valid = valid[4];
+  assign out_valid = valid[5];
 
   // COLUMN DIFFERENCES AND ROW WEIGHT
   logic signed [20:0] s1_diff_left;
@@ -99,25 +99,28 @@ module warp_bilinear #(
     s3_tag <= s2_tag;
   end
 
-  // STEP AND DIFFERENCE
-  logic signed [30:0] s4_step;
+  // DIFFERENCE
   logic signed [20:0] s4_diff;
   logic signed [19:0] s4_left;
   logic [3:0]         s4_column;
   logic [TAG_W-1:0]   s4_tag;
 
   always_ff @(posedge clk) begin
-    s4_step <= 31'(s3_right) * 31'sd683 - 31'(s3_left) * 31'sd683;
     s4_diff <= 21'(s3_right) - 21'(s3_left);
     s4_left <= s3_left;
     s4_column <= s3_column;
     s4_tag <= s3_tag;
   end
 
-  // ROW START
+  // STEP AND SHORTFALL
   // floor(8 column / 3) is the weight's shortfall from 683 u at the block's first pixel.
   logic [4:0]         shortfall;
-  logic signed [36:0] start;
+  logic signed [30:0] s5_step;
+  logic signed [25:0] s5_shortfall;
+  logic signed [20:0] s5_diff;
+  logic signed [19:0] s5_left;
+  logic [3:0]         s5_column;
+  logic [TAG_W-1:0]   s5_tag;
 
   always_comb begin
     case (s4_column)
@@ -136,14 +139,26 @@ module warp_bilinear #(
     endcase
   end
 
-  assign start = ((37'(s4_step) * $signed({1'b0, s4_column})) <<< 3) - 37'(s4_diff) * $signed({1'b0, shortfall});
+  always_ff @(posedge clk) begin
+    s5_step <= 31'(s4_diff) * 31'sd683;
+    s5_shortfall <= 26'(s4_diff) * $signed({1'b0, shortfall});
+    s5_diff <= s4_diff;
+    s5_left <= s4_left;
+    s5_column <= s4_column;
+    s5_tag <= s4_tag;
+  end
+
+  // ROW START
+  logic signed [36:0] start;
+
+  assign start = ((37'(s5_step) * $signed({1'b0, s5_column})) <<< 3) - 37'(s5_shortfall);
 
   always_ff @(posedge clk) begin
     out_start <= start;
-    out_step <= s4_step;
-    out_diff <= s4_diff;
-    out_left <= s4_left;
-    out_tag <= s4_tag;
+    out_step <= s5_step;
+    out_diff <= s5_diff;
+    out_left <= s5_left;
+    out_tag <= s5_tag;
   end
 
 endmodule

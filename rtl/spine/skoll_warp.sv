@@ -55,6 +55,7 @@ module skoll_warp (
 
   logic       rst_sync_n;
   logic       rst_port_n;
+  logic       rst_pix_n;
   logic       reg_rst_sync_n;
   logic       rst_north_n;
   logic       rst_mid_n;
@@ -65,9 +66,12 @@ module skoll_warp (
   reset_sync u_reg_rst_sync (.clk(reg_clk), .rst_in_n(reg_rst_n), .test_mode(test_mode), .rst_out_n(reg_rst_sync_n));
 
   // The valid and ready flops of the fabric and pixel ports are cleared
-  // asynchronously, so they fall as soon as rst_n is asserted. They have a
-  // synchronizer of their own because the other one feeds the reset pipe.
+  // asynchronously, so they fall as soon as rst_n is asserted. They have
+  // synchronizers of their own because the other one feeds the reset pipe:
+  // one at the north end for the fabric port, one at the south end for the
+  // pixel ports, so that each release reaches its flops within the cycle.
   reset_sync u_port_rst_sync (.clk(clk), .rst_in_n(rst_n), .test_mode(test_mode), .rst_out_n(rst_port_n));
+  reset_sync u_pix_rst_sync  (.clk(clk), .rst_in_n(rst_n), .test_mode(test_mode), .rst_out_n(rst_pix_n));
 
   // Three stages to every slice rst_n pin: north end, mid-spine, slice row.
   spine_pipe u_rst_pipe_n    (.clk(clk), .rst_n(1'b1), .scan_en(scan_en), .d(rst_sync_n), .q(rst_north_n));
@@ -390,6 +394,9 @@ module skoll_warp (
   logic         mesh_write;
   logic [10:0]  mesh_write_addr;
   logic [119:0] mesh_write_vertex;
+  logic         mesh_write_mid;
+  logic [10:0]  mesh_write_addr_mid;
+  logic [119:0] mesh_write_vertex_mid;
 
   spine_csr #(.TILE_ENTRIES(TILE_ENTRIES)) u_csr (
     .reg_clk           (reg_clk),
@@ -417,6 +424,17 @@ module skoll_warp (
 
   spine_pipe #(.WIDTH(1), .VALID(1)) u_start_pipe_mid  (.clk(clk), .rst_n(rst_mid_n), .scan_en(scan_en), .d(frame_start), .q(frame_start_mid));
   spine_pipe #(.WIDTH(4), .VALID(4)) u_status_pipe_mid (.clk(clk), .rst_n(rst_mid_n), .scan_en(scan_en), .d(status_pulse), .q(status_pulse_mid));
+
+  // The mesh write gets a stage beside the mesh memories, so the long hop
+  // from the register block carries no logic. Address and vertex stay in it
+  // until the next write.
+  spine_pipe #(.WIDTH(1 + 11 + 120), .VALID(1), .GATED(1'b1)) u_mesh_pipe_mid (
+    .clk     (clk),
+    .rst_n   (rst_mid_n),
+    .scan_en (scan_en),
+    .d       ({mesh_write_vertex, mesh_write_addr, mesh_write}),
+    .q       ({mesh_write_vertex_mid, mesh_write_addr_mid, mesh_write_mid})
+  );
 
   // TILE REQUESTS
 
@@ -507,13 +525,13 @@ module skoll_warp (
 
   // FILL BUS
 
-  // Edge 1 is the port register in the router, edge 2 the north quarter
-  // stage and edge 3 the stage beside each slice row. The slice fill
+  // Edge 1 is the port register in the router, edge 2 the stage at
+  // mid-spine and edge 3 the stage beside each slice row. The slice fill
   // register is edge 4.
   logic [7:0]                fill_valid_port;
   logic [FILL_WIDTH-1:0]     fill_bus_port;
-  logic [7:0]                fill_valid_north;
-  logic [FILL_WIDTH-1:0]     fill_bus_north;
+  logic [7:0]                fill_valid_mid;
+  logic [FILL_WIDTH-1:0]     fill_bus_mid;
   logic [3:0][1:0]           fill_valid_row;
   logic [3:0][FILL_WIDTH-1:0] fill_bus_row;
 
@@ -536,18 +554,18 @@ module skoll_warp (
     .fill_data     (fill_bus_port[267:12])
   );
 
-  spine_pipe #(.WIDTH(FILL_WIDTH + 8), .VALID(8), .GATED(1'b1)) u_fill_pipe_n (
+  spine_pipe #(.WIDTH(FILL_WIDTH + 8), .VALID(8), .GATED(1'b1)) u_fill_pipe_mid (
     .clk     (clk),
-    .rst_n   (rst_north_n),
+    .rst_n   (rst_mid_n),
     .scan_en (scan_en),
     .d       ({fill_bus_port, fill_valid_port}),
-    .q       ({fill_bus_north, fill_valid_north})
+    .q       ({fill_bus_mid, fill_valid_mid})
   );
 
-  spine_pipe #(.WIDTH(FILL_WIDTH + 2), .VALID(2), .GATED(1'b1)) u_fill_pipe_row0 (.clk(clk), .rst_n(rst_row_n[0]), .scan_en(scan_en), .d({fill_bus_north, fill_valid_north[4], fill_valid_north[0]}), .q({fill_bus_row[0], fill_valid_row[0]}));
-  spine_pipe #(.WIDTH(FILL_WIDTH + 2), .VALID(2), .GATED(1'b1)) u_fill_pipe_row1 (.clk(clk), .rst_n(rst_row_n[1]), .scan_en(scan_en), .d({fill_bus_north, fill_valid_north[5], fill_valid_north[1]}), .q({fill_bus_row[1], fill_valid_row[1]}));
-  spine_pipe #(.WIDTH(FILL_WIDTH + 2), .VALID(2), .GATED(1'b1)) u_fill_pipe_row2 (.clk(clk), .rst_n(rst_row_n[2]), .scan_en(scan_en), .d({fill_bus_north, fill_valid_north[6], fill_valid_north[2]}), .q({fill_bus_row[2], fill_valid_row[2]}));
-  spine_pipe #(.WIDTH(FILL_WIDTH + 2), .VALID(2), .GATED(1'b1)) u_fill_pipe_row3 (.clk(clk), .rst_n(rst_row_n[3]), .scan_en(scan_en), .d({fill_bus_north, fill_valid_north[7], fill_valid_north[3]}), .q({fill_bus_row[3], fill_valid_row[3]}));
+  spine_pipe #(.WIDTH(FILL_WIDTH + 2), .VALID(2), .GATED(1'b1)) u_fill_pipe_row0 (.clk(clk), .rst_n(rst_row_n[0]), .scan_en(scan_en), .d({fill_bus_mid, fill_valid_mid[4], fill_valid_mid[0]}), .q({fill_bus_row[0], fill_valid_row[0]}));
+  spine_pipe #(.WIDTH(FILL_WIDTH + 2), .VALID(2), .GATED(1'b1)) u_fill_pipe_row1 (.clk(clk), .rst_n(rst_row_n[1]), .scan_en(scan_en), .d({fill_bus_mid, fill_valid_mid[5], fill_valid_mid[1]}), .q({fill_bus_row[1], fill_valid_row[1]}));
+  spine_pipe #(.WIDTH(FILL_WIDTH + 2), .VALID(2), .GATED(1'b1)) u_fill_pipe_row2 (.clk(clk), .rst_n(rst_row_n[2]), .scan_en(scan_en), .d({fill_bus_mid, fill_valid_mid[6], fill_valid_mid[2]}), .q({fill_bus_row[2], fill_valid_row[2]}));
+  spine_pipe #(.WIDTH(FILL_WIDTH + 2), .VALID(2), .GATED(1'b1)) u_fill_pipe_row3 (.clk(clk), .rst_n(rst_row_n[3]), .scan_en(scan_en), .d({fill_bus_mid, fill_valid_mid[7], fill_valid_mid[3]}), .q({fill_bus_row[3], fill_valid_row[3]}));
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
@@ -578,9 +596,9 @@ module skoll_warp (
     .read_half    (mesh_read_half),
     .read_word    (mesh_read_word),
     .read_data    (mesh_read_data),
-    .write_valid  (mesh_write),
-    .write_addr   (mesh_write_addr),
-    .write_vertex (mesh_write_vertex)
+    .write_valid  (mesh_write_mid),
+    .write_addr   (mesh_write_addr_mid),
+    .write_vertex (mesh_write_vertex_mid)
   );
 
   spine_vertex_bcast u_vtx_bcast_l (
@@ -739,7 +757,7 @@ module skoll_warp (
   spine_out_collect #(.ROUND_TRIP(ROUND_TRIP)) u_collect_l (
     .clk         (clk),
     .rst_n       (rst_south_n),
-    .rst_async_n (rst_port_n),
+    .rst_async_n (rst_pix_n),
     .scan_en     (scan_en),
     .px_valid    (px_stage3[0][0]),
     .px_avail    (px_stage3[0][4:1]),
@@ -761,7 +779,7 @@ module skoll_warp (
   spine_out_collect #(.ROUND_TRIP(ROUND_TRIP)) u_collect_r (
     .clk         (clk),
     .rst_n       (rst_south_n),
-    .rst_async_n (rst_port_n),
+    .rst_async_n (rst_pix_n),
     .scan_en     (scan_en),
     .px_valid    (px_stage3[1][0]),
     .px_avail    (px_stage3[1][4:1]),

@@ -47,7 +47,7 @@ module spine_csr #(
   localparam logic [31:0] ID_VALUE = 32'h5357_0001;
 
   // A frame may not start until a mesh write has reached its SRAM.
-  localparam logic [2:0] MESH_HOLD = 3'd7;
+  localparam logic [3:0] MESH_HOLD = 4'd8;
 
   // PORT REGISTERS, REG_CLK SIDE
   // The port is registered on reg_clk before anything crosses, so the clk
@@ -206,7 +206,7 @@ module spine_csr #(
   end
 
   // MESH WRITE
-  logic [2:0] mesh_hold;
+  logic [3:0] mesh_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -216,8 +216,8 @@ module spine_csr #(
       mesh_write <= mesh_take;
       if (mesh_take)
         mesh_hold <= MESH_HOLD;
-      else if (mesh_hold != 3'd0)
-        mesh_hold <= mesh_hold - 3'd1;
+      else if (mesh_hold != 4'd0)
+        mesh_hold <= mesh_hold - 4'd1;
     end
   end
 
@@ -234,7 +234,7 @@ module spine_csr #(
   logic done_r;
   logic both_done;
 
-  assign start = enable && !busy && !mesh_take && mesh_hold == 3'd0;
+  assign start = enable && !busy && !mesh_take && mesh_hold == 4'd0;
   assign both_done = (done_l || frame_done_l) && (done_r || frame_done_r);
 
   always_ff @(posedge clk) begin

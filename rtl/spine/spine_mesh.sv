@@ -17,7 +17,7 @@ module spine_mesh (
   // WRITE SEQUENCE
   // A mesh write reads the word, merges the vertex into it and writes it
   // back. Writes come only between frames, so they never meet a broadcaster
-  // read. Address and vertex stay in the register block until it is done.
+  // read. Address and vertex are held until the next write.
   logic       write_wait;
   logic       write_merge;
   logic       write_eye;
