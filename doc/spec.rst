@@ -505,31 +505,39 @@ We draw the slice master for the left side, with the spine to the east, and
 place it R0 on the left and MY on the right. All its pins lie on the east edge
 on M4 and M6, so the mirror keeps their y positions on the top's tracks.
 
-Slice outline. The eight banks take 8 x 16.72 x 84 = 11,236 um2. With about
-5,100 um2 of cells, 53% starting utilization gives a core of about
-30,800 um2, for example 133 x 232 um (aspect 1.74, long edge on the spine). The
-outline is recomputed from each synthesis by the floorplan script.
+Slice outline. The eight banks take 8 x 16.72 x 84 = 11,236 um2. The plan's
+estimate of 5,100 um2 of cells gave about 30,800 um2 at 53% starting
+utilization (133 x 232 um). The synthesized slice has about 7,180 um2 of cells
+and 157 um2 of taps, so 53% gives about 35,200 um2. The width stays at
+133 um, which the two bank pairs and the east column set, and the height
+grows to 264.9 um (aspect 1.99, long edge on the spine). The floorplan script
+recomputes the outline from each synthesis.
 
 - The banks sit in two rows of four, flush with the north and south edges, as
   bank pairs facing each other: an MY bank, a pin channel of about 22 um and an
   R0 bank. Two pairs take 2 x (2 x 16.72 + 22) = 111 um of the width.
 - The east column of about 22 um holds the pins, the port registers and the
   fill input only.
-- The centre band between the bank rows, about 232 - 2 x 84 = 64 um tall, holds
-  the crossbar and filter in its west half and the interpolator, directory and
-  packer in its east half.
+- The centre band between the bank rows, about 265 - 2 x 84 = 97 um tall, holds
+  the crossbar and filter, the interpolator, directory and packer. The plan
+  fenced the read side into its west half and the rest into its east half;
+  placement showed that the fences kept repair buffers out and cost about
+  100 ps, so the units are placed without fences. The east column then takes
+  some vertex store and packer buffer cells beside their pins and stays about
+  a third full.
 - Bank address and fill registers sit in the pin channels.
 
 M6 reservation. A third of the M6 tracks over each slice belongs to the display
-processor's routes. These are six horizontal bands of about 13 um, three over
-each bank row, with slice M6 straps between them, so no cell is more than about
-7 um of M5 from an M6 strap. The centre band keeps all of M6. The slice neither
+processor's routes. These are six horizontal bands of 14.6 um, together a third
+of the slice height, three over each bank row, with slice M6 straps between
+them, so no cell is more than about 7.3 um of M5 from an M6 strap. The centre band keeps all of M6. The slice neither
 routes nor straps M6 in the bands, and its abstract leaves them open. Slices
 route M1 to M6, and the top routes up to M7. M8 and M9 carry power.
 
 Top outline. Four slice rows on each side with 12 um channels give
-4 x 232 + 3 x 12 = 964 um of height. The spine is about 60 um wide, so the die
-is about 2 x 133 + 60 = 326 um wide. The four mesh SRAMs stand in one column at
+4 x 264.9 + 3 x 12 = 1,095.7 um of height. The spine is the mesh SRAM width
+plus a 22 um strip on each side (77.3 um), since a 60 um spine overflowed at
+the SRAMs' pin edges, so the die is 2 x 132.9 + 77.3 = 343.1 um wide. The four mesh SRAMs stand in one column at
 mid-spine (4 x 84 = 336 um), the left eye's with pins to the west and the right
 eye's to the east. The fabric port, register port, request arbiter and fill
 router are at the north end, and the collectors and pixel ports at the south
