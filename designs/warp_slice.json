@@ -57,9 +57,10 @@
       "+test=workload +reg_period_ns=1.25",
       "+test=fabric +latency=200 +reg_period_ns=1.25 +seed=2",
       "+test=stalls +reg_period_ns=1.25 +seed=3",
-      "+test=registers +seed=4",
+      "+test=registers +reg_period_ns=1.25 +seed=4",
       "+test=resets +verilator+rand+reset+2 +seed=5",
-      "+test=traffic_resets +reg_period_ns=1.25 +seed=6"
+      "+test=traffic_resets +reg_period_ns=1.25 +seed=6",
+      "+test=directed +reg_period_ns=1.25 +seed=7"
     ]
   },
   "spec": "doc/spec.rst",

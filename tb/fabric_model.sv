@@ -21,6 +21,16 @@ module fabric_model (
   int ready_percent = 100;
   int gap_percent = 5;
   logic [31:0] random_state = 32'h1234_5679;
+  bit pace = 1'b0;
+  longint hold_until = 0;
+
+  // SLOW TILES, BY ADDRESS
+  localparam int SLOW_TILES = 16;
+  longint slow_address [SLOW_TILES];
+  int slow_latency [SLOW_TILES];
+  longint slow_done [SLOW_TILES];
+  real slow_done_time [SLOW_TILES];
+  int slow_count = 0;
 
   // REQUEST QUEUE
   int queue_image [DEPTH];
@@ -28,6 +38,7 @@ module fabric_model (
   int queue_tile_y [DEPTH];
   int queue_beats [DEPTH];
   longint queue_accepted [DEPTH];
+  int queue_slow [DEPTH];
   longint queue_due [DEPTH];
   bit queue_old [DEPTH];
   int head = 0;
@@ -38,6 +49,9 @@ module fabric_model (
   int outstanding_tags = 0;
   int old_requests = 0;
   bit holding = 1'b0;
+  longint queue_end = 0;
+  longint offer_due = 0;
+  longint ready_cycles = 0;
 
   // STATISTICS
   longint cycle = 0;
@@ -61,6 +75,33 @@ module fabric_model (
     ready_percent = new_ready_percent;
     gap_percent = new_gap_percent;
     random_state = seed | 32'h1;
+  endfunction
+
+  // The fabric returns each slow tile after its own latency, without jitter. Tiles behind it in request order
+  // wait for it, so with pacing on the model takes a request only when its last beat can still come within
+  // 768 cycles.
+  function automatic void add_slow(longint address, int cycles);
+    if (slow_count == SLOW_TILES)
+      fail("more than 16 slow tiles");
+    slow_address[slow_count] = address;
+    slow_latency[slow_count] = cycles;
+    slow_done[slow_count] = 0;
+    slow_count++;
+  endfunction
+
+  function automatic void clear_slow();
+    slow_count = 0;
+  endfunction
+
+  function automatic int find_slow(longint address);
+    for (int index = 0; index < slow_count; index++)
+      if (slow_address[index] == address)
+        return index;
+    return -1;
+  endfunction
+
+  function automatic void hold_requests(int cycles);
+    hold_until = cycle + longint'(cycles);
   endfunction
 
   function automatic bit idle();
@@ -113,14 +154,23 @@ module fabric_model (
     if (offset % (256 * beats / 8) != 0)
       fail($sformatf("tile address %h is not on a tile of buffer %0d", address, image));
     tile = int'(offset / (256 * beats / 8));
+    if (!old && eye >= 0)
+      walk_check(eye, tile % (360 * 8 / beats), tile / (360 * 8 / beats));
     if (count == DEPTH)
       fail("the fabric model holds 64 requests");
     queue_image[tail] = image;
     queue_tile_x[tail] = tile % (360 * 8 / beats);
     queue_tile_y[tail] = tile / (360 * 8 / beats);
     queue_beats[tail] = beats;
-    queue_accepted[tail] = cycle;
-    queue_due[tail] = cycle + longint'(random_range(random_state, latency - jitter, latency + jitter));
+    queue_accepted[tail] = ready_cycles;
+    queue_slow[tail] = old ? -1 : find_slow(address);
+    if (pace)
+      queue_due[tail] = offer_due;
+    else if (queue_slow[tail] >= 0)
+      queue_due[tail] = cycle + longint'(slow_latency[queue_slow[tail]]);
+    else
+      queue_due[tail] = cycle + longint'(random_range(random_state, latency - jitter, latency + jitter));
+    queue_end = (queue_due[tail] > queue_end ? queue_due[tail] : queue_end) + longint'(beats);
     queue_old[tail] = old;
     tail = (tail + 1) % DEPTH;
     count++;
@@ -141,9 +191,9 @@ module fabric_model (
 
   function automatic void retire_beat();
     longint taken;
-    taken = cycle - queue_accepted[head];
-    if (!queue_old[head] && taken > RETURN_LIMIT)
-      fail($sformatf("fabric model returned a beat %0d cycles after its request", taken));
+    taken = ready_cycles - queue_accepted[head];
+    if (taken > RETURN_LIMIT)
+      fail($sformatf("fabric model returned a beat %0d ready cycles after its request%s", taken, queue_old[head] ? ", from before a reset" : ""));
     if (queue_old[head]) begin
       beats_discarded++;
     end else begin
@@ -153,6 +203,10 @@ module fabric_model (
     beat++;
     if (beat == queue_beats[head]) begin
       slowest = taken > slowest ? taken : slowest;
+      if (queue_slow[head] >= 0) begin
+        slow_done[queue_slow[head]] = cycle;
+        slow_done_time[queue_slow[head]] = $realtime;
+      end
       if (queue_old[head])
         old_requests--;
       else
@@ -163,10 +217,24 @@ module fabric_model (
     end
   endfunction
 
+  function automatic bit offer(logic [47:0] data);
+    int index;
+    longint start;
+    index = find_slow(longint'(data[39:0]));
+    if (index >= 0)
+      offer_due = cycle + longint'(slow_latency[index]);
+    else
+      offer_due = cycle + longint'(random_range(random_state, latency - jitter, latency + jitter));
+    start = offer_due > queue_end ? offer_due : queue_end;
+    return start + longint'(data[45:40]) + 1 - cycle <= longint'(RETURN_LIMIT - 16);
+  endfunction
+
   // The model drives and samples at the falling edge, where the design's outputs are settled, and works out
   // the transfers of the coming rising edge from what both sides then show.
   always @(negedge clk) begin
     cycle++;
+    if (rsp_ready)
+      ready_cycles++;
 
     // beat and request readiness for the coming edge
     if (!holding) begin
@@ -178,7 +246,9 @@ module fabric_model (
         rsp_data = '0;
       end
     end
-    req_ready = rst_n && random_range(random_state, 1, 100) <= ready_percent;
+    req_ready = rst_n && random_range(random_state, 1, 100) <= ready_percent && cycle >= hold_until;
+    if (pace && req_valid && req_ready)
+      req_ready = offer(req_data);
 
     // transfers at the coming edge
     holding = rsp_valid && !rsp_ready;

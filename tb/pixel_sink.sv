@@ -37,6 +37,8 @@ module pixel_sink #(
   logic [49:0] held_value = '0;
   longint gaps [4] = '{0, 0, 0, 0};
   int span_blocks = 0;
+  int watch_pixel = -1;
+  real watch_time = 0.0;
 
   // EXPECTED BLOCK
   int block_index = -1;
@@ -111,6 +113,8 @@ module pixel_sink #(
     if (data !== expected)
       fail($sformatf("eye %0d pixel %0d at (%0d, %0d), block (%0d, %0d) offset %0d%0s: %h, expected %h",
                      EYE, received, x, y, block_x, block_y, offset, block_black ? " (span error)" : "", data, expected));
+    if (received == watch_pixel)
+      watch_time = $realtime;
     received++;
     if (received == 1)
       first_time = $realtime;

@@ -450,26 +450,29 @@ module skoll_warp_tb;
 
   // MESH AND FRAMES
   task automatic load_mesh(int eye, int first_row, int last_row);
+    for (int row = first_row; row <= last_row; row++)
+      load_vertices(eye, row, 0, mesh_used - 1);
+  endtask
+
+  task automatic load_vertices(int eye, int row, int first_column, int last_column);
     logic [119:0] word;
     logic [31:0] parts [4];
-    for (int row = first_row; row <= last_row; row++) begin
-      csr_write_word(REG_MESH_ADDR, 32'(eye * 1024 + row * 32));
-      for (int column = 0; column < mesh_used; column++) begin
-        word = vertex_word(eye, row, column);
-        parts[0] = word[31:0];
-        parts[1] = word[63:32];
-        parts[2] = word[95:64];
-        parts[3] = {8'h0, word[119:96]};
-        for (int index = 0; index < word_count; index++) begin
-          if (index == 3 || !staged_known || staged[index] != parts[index]) begin
-            csr_write_word(REG_MESH_DATA0 + 12'(4 * index), parts[index]);
-            staged[index] = parts[index];
-          end
+    csr_write_word(REG_MESH_ADDR, 32'(eye * 1024 + row * 32 + first_column));
+    for (int column = first_column; column <= last_column; column++) begin
+      word = vertex_word(eye, row, column);
+      parts[0] = word[31:0];
+      parts[1] = word[63:32];
+      parts[2] = word[95:64];
+      parts[3] = {8'h0, word[119:96]};
+      for (int index = 0; index < word_count; index++) begin
+        if (index == 3 || !staged_known || staged[index] != parts[index]) begin
+          csr_write_word(REG_MESH_DATA0 + 12'(4 * index), parts[index]);
+          staged[index] = parts[index];
         end
       end
-      staged_known = 1'b1;
-      csr_expect(REG_MESH_ADDR, 32'(eye * 1024 + row * 32 + 31));
     end
+    staged_known = 1'b1;
+    csr_expect(REG_MESH_ADDR, 32'(eye * 1024 + row * 32 + last_column + 1));
   endtask
 
   task automatic write_bases(int left_image, int right_image);
@@ -487,6 +490,7 @@ module skoll_warp_tb;
     u_sink_right.restart();
     u_sink_left.expect_pixels(left_pixels);
     u_sink_right.expect_pixels(right_pixels);
+    walk_restart();
     frame_running = 1'b1;
     frame_start_watch = 1'b1;
     csr_write_word(REG_CTRL, 32'h1);
@@ -908,6 +912,148 @@ module skoll_warp_tb;
     wait_targets();
   endtask
 
+  // TEST: DIRECTED
+  // The stairs mesh drops one tile row a block and moves half a source pixel a pixel, so that in every slice
+  // block 0 reads only tile (m, 0), block 1 reads (m, 0) and (m, 1) and its box also holds tile column m + 1,
+  // which its footprints never read. The vertices outside the cells of the first blocks are not loaded.
+  localparam int STAIRS_COLUMNS = 4;
+  localparam int WIDE_COLUMNS = 3;
+  localparam int LOWER_LATENCY = 640;
+  localparam int UNREAD_LATENCY = 700;
+  localparam int REQUEST_HOLD = 250;
+  localparam int LONG_RESET_CYCLES = 2000;
+  int stairs_first [4] = '{0, 7, 15, 22};
+
+  function automatic void build_stairs(int eye);
+    for (int row = 0; row < mesh_size; row++) begin
+      for (int column = 0; column < mesh_size; column++) begin
+        int strip = column <= 6 ? 0 : column <= 14 ? 1 : column <= 21 ? 2 : 3;
+        real local_x = 96.0 * column - 720.0 * strip;
+        real x = 16.0 * (20 + 40 * strip) + 6.45 + 0.5 * local_x;
+        real y = -13.5 + local_x + 96.0 * row;
+        for (int channel = 0; channel < channel_count; channel++) begin
+          mesh[eye][row][column][2 * channel] = fixed(x);
+          mesh[eye][row][column][2 * channel + 1] = fixed(y);
+        end
+      end
+    end
+  endfunction
+
+  // Strip 2 of the left eye at 15.75 source pixels a pixel, so that its boxes span 8 or 9 tile columns.
+  function automatic void build_wide(int eye);
+    for (int row = 0; row < mesh_size; row++) begin
+      for (int column = 15; column <= 17; column++) begin
+        real x = column == 15 ? 100.0 : column == 16 ? 1612.0 : 1708.0;
+        for (int channel = 0; channel < channel_count; channel++) begin
+          mesh[eye][row][column][2 * channel] = fixed(x);
+          mesh[eye][row][column][2 * channel + 1] = fixed(96.0 * row + 0.3);
+        end
+      end
+    end
+  endfunction
+
+  task automatic test_directed();
+    int x_low;
+    int x_high;
+    int y_low;
+    int y_high;
+    int tile;
+    int unread_x;
+    int unread_y;
+    int pixels;
+    int wide;
+    int over;
+    pixels = 64 * 4 * STAIRS_COLUMNS;
+    start_bench(64, 6);
+    u_fabric.configure(100, 16, 100, 0, 32'h5EED_0D17 ^ 32'(seed));
+    u_fabric.pace = 1'b1;
+    for (int eye = 0; eye < eye_count; eye++) begin
+      build_stairs(eye);
+      for (int row = 0; row < 2; row++)
+        for (int strip = 0; strip < 4; strip++)
+          load_vertices(eye, row, stairs_first[strip], stairs_first[strip] + 1 + strip % 2);
+    end
+    wait_drain();
+    $display("cycle %0d: meshes loaded", cycle);
+
+    // every slice's lower tile row comes late, so a pixel that reads it must wait
+    for (int eye = 0; eye < eye_count; eye++) begin
+      for (int strip = 0; strip < 4; strip++) begin
+        block_box(eye, strip, 0, 0, x_low, x_high, y_low, y_high);
+        tile = x_low / tile_width;
+        if (x_high / tile_width != tile || y_high / 8 != 0)
+          fail($sformatf("stairs mesh: block 0 of eye %0d strip %0d covers more than tile (%0d, 0)", eye, strip, tile));
+        if (!footprint_reads(eye, strip, 0, 1, tile, 1) || footprint_reads(eye, strip, 0, 0, tile, 1))
+          fail($sformatf("stairs mesh: tile (%0d, 1) of eye %0d strip %0d is not first read in block 1", tile, eye, strip));
+        u_fabric.add_slow(tile_address(eye, tile, 1), LOWER_LATENCY);
+      end
+    end
+    u_fabric.hold_requests(REQUEST_HOLD);
+    start_frame(0, 1, pixels, pixels);
+    wait_targets();
+    for (int index = 0; index < u_fabric.slow_count; index++)
+      if (u_fabric.slow_done[index] == 0)
+        fail($sformatf("slow tile %0d was never requested", index));
+    $display("cycle %0d, frame 1: lower tile rows %0d cycles late, request order checked for %0d left and %0d right requests", cycle,
+             LOWER_LATENCY, walk_checked[0], walk_checked[1]);
+
+    // rst_n held long with reads in flight, which the fabric returns after the release
+    wait_in_flight(48);
+    $display("cycle %0d: rst_n held %0d cycles with %0d beats in flight", cycle, LONG_RESET_CYCLES, u_fabric.outstanding);
+    pulse_rst(LONG_RESET_CYCLES);
+    csr_expect(REG_STATUS, STATUS_DRAIN);
+
+    // span of exactly 8 and of 9 tile columns in strip 2 of the left eye, loaded during the drain
+    build_wide(0);
+    for (int row = 0; row < 2; row++)
+      load_vertices(0, row, 15, 16);
+    while (reset_high_cycles < DRAIN_CYCLES + 64)
+      @(posedge clk);
+    csr_expect(REG_STATUS, 32'h0);
+    if (!u_fabric.idle())
+      fail("reads from before rst_n still in flight after the drain");
+    pixels = 64 * 4 * WIDE_COLUMNS;
+    wide = 0;
+    over = 0;
+    for (int column = 0; column < WIDE_COLUMNS; column++) begin
+      if (box_columns(0, 2, 0, column) == window_columns && !span_error(0, 2, 0, column))
+        wide++;
+      if (box_columns(0, 2, 0, column) == window_columns + 1 && span_error(0, 2, 0, column))
+        over++;
+    end
+    if (wide == 0 || over == 0)
+      fail($sformatf("wide mesh gives %0d blocks of %0d tile columns and %0d of %0d", wide, window_columns, over, window_columns + 1));
+    survey_span(0, 4 * WIDE_COLUMNS);
+    $display("frame 2: %0d blocks span %0d tile columns, %0d blocks span %0d, span errors in blocks %0d to %0d",
+             wide, window_columns, over, window_columns + 1, span_first, span_last);
+
+    // a box tile that no footprint reads, returned late, holds the block's last pixel
+    u_fabric.clear_slow();
+    block_box(1, 0, 0, 1, x_low, x_high, y_low, y_high);
+    unread_x = x_high / tile_width;
+    unread_y = y_high / 8;
+    if (footprint_reads(1, 0, 0, 1, unread_x, unread_y))
+      fail($sformatf("stairs mesh: block 1 of the right eye reads tile (%0d, %0d)", unread_x, unread_y));
+    u_fabric.add_slow(tile_address(3, unread_x, unread_y), UNREAD_LATENCY);
+    u_sink_right.watch_pixel = 4 * 64 + 63;
+    u_fabric.hold_requests(REQUEST_HOLD);
+    start_frame(2, 3, pixels, pixels);
+    csr_expect(REG_STATUS, STATUS_BUSY, STATUS_BUSY | STATUS_SPAN_ERR | STATUS_MESH_ERR);
+    wait_pixels(64 * span_last + 64, 0);
+    repeat (64) @(posedge clk);
+    csr_expect(REG_STATUS, STATUS_BUSY | STATUS_SPAN_ERR, STATUS_BUSY | STATUS_SPAN_ERR | STATUS_MESH_ERR);
+    wait_targets();
+    if (u_fabric.slow_done[0] == 0)
+      fail("the unread tile was never requested");
+    if (u_sink_right.watch_time <= u_fabric.slow_done_time[0])
+      fail($sformatf("pixel 63 of block 1 of right strip 0 left at %0.3f ns, before its unread tile at %0.3f ns",
+                     u_sink_right.watch_time, u_fabric.slow_done_time[0]));
+    if (u_sink_left.span_blocks != span_total)
+      fail($sformatf("%0d span error blocks checked, expected %0d", u_sink_left.span_blocks, span_total));
+    $display("frame 2: unread tile (%0d, %0d) back at %0.3f ns, the block's last pixel at %0.3f ns; request order checked for %0d left and %0d right requests",
+             unread_x, unread_y, u_fabric.slow_done_time[0], u_sink_right.watch_time, walk_checked[0], walk_checked[1]);
+  endtask
+
   // MAIN
   initial begin
     string name;
@@ -935,6 +1081,7 @@ module skoll_warp_tb;
       "registers": test_registers();
       "resets": test_resets();
       "traffic_resets": test_traffic_resets();
+      "directed": test_directed();
       default: fail($sformatf("no test named %s", name));
     endcase
     u_fabric.report();

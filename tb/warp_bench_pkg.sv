@@ -250,15 +250,16 @@ package warp_bench_pkg;
   endfunction
 
   // BLOCK BOX AND SPAN LIMIT
-  function automatic bit span_error(int eye, int strip, int band, int column);
+  function automatic void block_box(int eye, int strip, int band, int column,
+                                    output int x_low, output int x_high, output int y_low, output int y_high);
     int x0 = STRIP_WIDTH * strip + 8 * column;
     int y0 = 8 * band;
-    int x_low = WIDTH;
-    int x_high = 0;
-    int y_low = HEIGHT;
-    int y_high = 0;
     int low;
     int high;
+    x_low = WIDTH;
+    x_high = 0;
+    y_low = HEIGHT;
+    y_high = 0;
     for (int channel = 0; channel < channel_count; channel++) begin
       int min_x = COORD_MAX;
       int max_x = COORD_MIN;
@@ -283,7 +284,153 @@ package warp_bench_pkg;
       y_low = low < y_low ? low : y_low;
       y_high = high > y_high ? high : y_high;
     end
+  endfunction
+
+  // Tile columns and rows of a block's box.
+  function automatic int box_columns(int eye, int strip, int band, int column);
+    int x_low;
+    int x_high;
+    int y_low;
+    int y_high;
+    block_box(eye, strip, band, column, x_low, x_high, y_low, y_high);
+    return x_high / tile_width - x_low / tile_width + 1;
+  endfunction
+
+  function automatic bit span_error(int eye, int strip, int band, int column);
+    int x_low;
+    int x_high;
+    int y_low;
+    int y_high;
+    block_box(eye, strip, band, column, x_low, x_high, y_low, y_high);
     return (x_high / tile_width - x_low / tile_width + 1 > window_columns) || (y_high / 8 - y_low / 8 + 1 > 8);
+  endfunction
+
+  // Whether any footprint of any channel of a block reads tile (tile_x, tile_y).
+  function automatic bit footprint_reads(int eye, int strip, int band, int column, int tile_x, int tile_y);
+    for (int pixel = 0; pixel < 64; pixel++) begin
+      int x = STRIP_WIDTH * strip + 8 * column + pixel % 8;
+      int y = 8 * band + pixel / 8;
+      for (int channel = 0; channel < channel_count; channel++) begin
+        int xs = clamp((source_coordinate(eye, 2 * channel, x, y) >>> 6) - 1, 0, WIDTH - 4);
+        int ys = clamp((source_coordinate(eye, 2 * channel + 1, x, y) >>> 6) - 1, 0, HEIGHT - 4);
+        if (tile_x >= xs / tile_width && tile_x <= (xs + 3) / tile_width && tile_y >= ys / 8 && tile_y <= (ys + 3) / 8)
+          return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic longint tile_address(int image, int tile_x, int tile_y);
+    return image_base[image] + longint'((360 / pairs) * tile_y + tile_x) * longint'(256 * pairs);
+  endfunction
+
+  // DIRECTORY WALK
+  // A slice's tile requests follow from its boxes alone. A tile whose entry took it since frame start is a hit,
+  // and any other tile takes its entry and is requested once, in the raster order of the box. The fabric model
+  // checks each request against the next request of the eye's four slices. Two slices that expect the same tile
+  // next cannot be told apart, so the check of that eye stops there.
+  int walk_tag [2][4][128];
+  int walk_block [2][4];
+  bit walk_open [2][4];
+  int walk_x [2][4];
+  int walk_y [2][4];
+  int walk_x_low [2][4];
+  int walk_x_high [2][4];
+  int walk_y_high [2][4];
+  bit walk_known [2][4];
+  int walk_next_x [2][4];
+  int walk_next_y [2][4];
+  bit walk_on [2] = '{1'b0, 1'b0};
+  int walk_checked [2] = '{0, 0};
+
+  function automatic void walk_restart();
+    for (int eye = 0; eye < 2; eye++) begin
+      for (int strip = 0; strip < 4; strip++) begin
+        for (int entry = 0; entry < 128; entry++)
+          walk_tag[eye][strip][entry] = -1;
+        walk_block[eye][strip] = 0;
+        walk_open[eye][strip] = 1'b0;
+        walk_known[eye][strip] = 1'b0;
+      end
+      walk_on[eye] = 1'b1;
+      walk_checked[eye] = 0;
+    end
+  endfunction
+
+  function automatic void walk_advance(int eye, int strip);
+    int x_low;
+    int x_high;
+    int y_low;
+    int y_high;
+    int tile_x;
+    int tile_y;
+    int entry;
+    forever begin
+      if (!walk_open[eye][strip]) begin
+        int block = walk_block[eye][strip];
+        walk_block[eye][strip]++;
+        block_box(eye, strip, block / COLUMNS, block % COLUMNS, x_low, x_high, y_low, y_high);
+        if (x_high / tile_width - x_low / tile_width + 1 > window_columns || y_high / 8 - y_low / 8 + 1 > 8)
+          continue;
+        walk_x_low[eye][strip] = x_low / tile_width;
+        walk_x_high[eye][strip] = x_high / tile_width;
+        walk_y_high[eye][strip] = y_high / 8;
+        walk_x[eye][strip] = x_low / tile_width;
+        walk_y[eye][strip] = y_low / 8;
+        walk_open[eye][strip] = 1'b1;
+      end
+      tile_x = walk_x[eye][strip];
+      tile_y = walk_y[eye][strip];
+      if (tile_x == walk_x_high[eye][strip]) begin
+        walk_x[eye][strip] = walk_x_low[eye][strip];
+        walk_y[eye][strip]++;
+        if (tile_y == walk_y_high[eye][strip])
+          walk_open[eye][strip] = 1'b0;
+      end else begin
+        walk_x[eye][strip]++;
+      end
+      entry = (tile_y % 8) * window_columns + tile_x % window_columns;
+      if (walk_tag[eye][strip][entry] != 512 * tile_y + tile_x) begin
+        walk_tag[eye][strip][entry] = 512 * tile_y + tile_x;
+        walk_next_x[eye][strip] = tile_x;
+        walk_next_y[eye][strip] = tile_y;
+        walk_known[eye][strip] = 1'b1;
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void walk_check(int eye, int tile_x, int tile_y);
+    int match_count;
+    int found;
+    string expected;
+    if (!walk_on[eye])
+      return;
+    match_count = 0;
+    found = -1;
+    expected = "";
+    for (int strip = 0; strip < 4; strip++) begin
+      if (!walk_known[eye][strip])
+        walk_advance(eye, strip);
+      if (walk_next_x[eye][strip] == tile_x && walk_next_y[eye][strip] == tile_y) begin
+        match_count++;
+        found = strip;
+      end
+    end
+    if (match_count == 0) begin
+      for (int strip = 0; strip < 4; strip++)
+        expected = {expected, $sformatf(" (%0d, %0d)", walk_next_x[eye][strip], walk_next_y[eye][strip])};
+      fail($sformatf("eye %0d requests tile (%0d, %0d) after %0d checked requests, the four slices expect%s next",
+                     eye, tile_x, tile_y, walk_checked[eye], expected));
+    end
+    if (match_count > 1) begin
+      $display("eye %0d: two slices expect tile (%0d, %0d) next, request order checked for %0d requests", eye, tile_x, tile_y,
+               walk_checked[eye]);
+      walk_on[eye] = 1'b0;
+      return;
+    end
+    walk_known[eye][found] = 1'b0;
+    walk_checked[eye]++;
   endfunction
 
   // MESH BUILDERS
