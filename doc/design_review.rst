@@ -122,8 +122,9 @@ Second reading
      - high
      - After each release the spine keeps requests back for 1,024 cycles and
        discards every beat that arrives; the fabric's bound is 768 cycles.
-     - Bench reset runs with a fabric that keeps its reads across the reset;
-       tile protocol model with a reset.
+     - Bench reset runs with a fabric that keeps its reads across the reset,
+       and the directed run's 2,000-cycle reset; tile protocol model with a
+       reset.
    * - S4
      - Frame change was undefined, and tiles of the old frame could hit in the
        next one.
@@ -131,14 +132,17 @@ Second reading
      - Frame start latches both bases and invalidates every directory; every
        tile of a frame is filled before the frame ends; mesh writes during a
        frame are dropped and set MESH_ERR.
-     - Register run (base change at the next frame, MESH_ERR).
+     - Register run (bases written during a frame are not used, MESH_ERR).
+       No test of the repository reaches a frame end without a reset: a
+       frame is 8.3 million cycles, beyond the bench's time budget.
    * - S5
      - A block whose boxes span more than the cache window waits on its own
        reference and stops the eye.
      - high
      - Span limit: the corner pass skips the block's fetches, outputs it black
        and sets SPAN_ERR.
-     - Bench span run; directory pipeline model with and without the limit.
+     - Bench span run; directed run with boxes of exactly eight and of nine
+       tile columns; directory pipeline model with and without the limit.
 
 Found in our own runs
 ---------------------
@@ -176,8 +180,8 @@ Found in our own runs
        and reads can remain at frame end.
      - high
      - The block's last footprint waits until its whole box is valid.
-     - Directory pipeline model (box gate counterexample). A bench test with a
-       slow fabric on one tile is planned.
+     - Directory pipeline model (box gate counterexample); bench directed run,
+       in which a box tile that no footprint reads returns 700 cycles late.
    * - D4
      - A reset longer than the fabric's 768-cycle bound lets old reads return
        after the 1,024-cycle drain if the bound counts reset cycles.
