@@ -29,5 +29,5 @@ Records
   to 1.9012 pixels a cycle.
 - ``03-first-placement.rst``: run 2, unit fences dropped, spine widened.
 - ``04-placement-fixes.rst``: run 3, after the RTL and region fixes.
-- ``05-ci.rst``: the landing checks on a clean checkout of d1d730b, with the
+- ``05-ci.rst``: the landing checks on a clean checkout of a975be2, with the
   bench rate and the mutant survivors.

@@ -25,7 +25,7 @@ Figures are from the commit named in each row; runs are listed in `runs/index.rs
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | clock at SS (0.63 V, 100 C) | 909 ps | slice +17.7 ps, top +27.8 ps worst slack after placement repair (placement parasitics, ideal clocks, 5% derates, 30 ps uncertainty); -76.8 and -248.6 ps before it | run 3, d1d730b |
-| hold at FF | met | not checked: no clock tree yet (SS hold +10.3 and +3.1 ps) | run 3, d1d730b |
+| hold at FF | no violation at FF | not checked: no clock tree yet (SS hold +10.3 and +3.1 ps) | run 3, d1d730b |
 | modes | func and shift, full scan, clock gating | both modes constrained; slice 8 chains of 1,808 to 1,809 flops, top 4 `clk` chains of 1,881 to 1,882 and one `reg_clk` chain of 79 | run 3, d1d730b |
 | starting utilization | 53% in each slice | 52.8% (cells, taps and banks in 132.9 x 264.9 um) | run 3, d1d730b |
 | slice outline | aspect 1.5 to 2, long edge on the spine, pins on that edge | aspect 1.99, all 510 signal pins on the east edge on M4 and M6 | run 3, d1d730b |
@@ -33,11 +33,11 @@ Figures are from the commit named in each row; runs are listed in `runs/index.rs
 | M6 reservation | a third of the tracks over each slice | six bands of 14.6 um, 33% of the slice height, free of slice metal | run 3, d1d730b |
 | SLVT share | at most 28% of cells | slice 8.3%, top 1.6% (synthesized netlists) | run 3 synthesis, d1d730b |
 | static IR drop | 2.5% per rail (0.8% slice, 1.7% top) | not run | |
-| sustained rate | at least 1.9 pixels a cycle over one band of both eyes | 1.9012 (1.9151 with a 200-cycle fabric) | sign-off bench in the CI run of d1d730b |
+| sustained rate | at least 1.9 pixels a cycle over one band of both eyes | 1.9012 (1.9151 with a 200-cycle fabric) | sign-off bench in the CI run of a975be2 |
 | fill latency | at most 9 cycles | 8, every slice, beats in all four slot phases | latency monitors, d1d730b |
 | output latency | at most 6 cycles | 5, every slice | latency monitors, d1d730b |
 | cells | about 206,000 in all | 340,137 (eight slices of 40,215 and a top of 18,417) | run 3 synthesis, d1d730b |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 17 of 20; survivors listed in `runs/05-ci.rst` | sign-off mutants in the CI run of d1d730b |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 18 of 20; survivors listed in `runs/05-ci.rst` | sign-off mutants in the CI run of a975be2 |
 | sign-off | SIGNOFF PASS at both levels | not run: no routed layout | |
 | flat timing, budget revision | all eight contexts, one revision | not run | |
 
@@ -59,8 +59,11 @@ flat timing and the budget revision; scan shift and four-state reset
 simulations; static IR; coverage in CI. Known weaknesses: the directory's
 stale-fill state is no longer reachable and leaves branches that no test can
 reach; the bench cannot reach band 12 (vertex credits, cell-row change) or a
-frame end within its time budget; the rate margin over the goal is about 15
-cycles in 24,237.
+frame end within its time budget; its seven runs take 45 to 51 s together,
+over the 40 s aim; the directed run loads only the first vertex columns, so a
+mutant that slows one eye can fail it for that reason; four mutants survive;
+the rate margin over the goal is about 15 cycles in 24,237; placed timing is
+met only after repair, with little margin left for the clock tree.
 
 ## Layout of the repository
 
