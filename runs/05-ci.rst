@@ -17,9 +17,9 @@ slice placement                         1.4    pass
 slice views                             0.3    pass
 floorplan and scan targets              0.1    pass
 slice equivalence with the RTL          0.7    pass
-slice early sign-off                    4.3    partial (the best an early run gives)
-top synthesis                           0.2    pass
-top early sign-off                      1.3    partial
+slice early sign-off                    3.9    partial (the best an early run gives)
+top synthesis                           0.3    pass
+top early sign-off                      1.1    partial
 ======================================  =====  =======
 
 Times are in minutes; the whole run took about 33 minutes, above the 20
