@@ -83,8 +83,9 @@ A 4-phase handshake on ``reg_clk``. The requester sets ``csr_addr``,
 ``csr_write`` and ``csr_wdata``, then raises ``csr_req`` and holds all four
 stable. The block raises ``csr_ack`` when the access is done, with
 ``csr_rdata`` valid for a read. The requester then lowers ``csr_req``, and the
-block lowers ``csr_ack``. A new request may start once ``csr_ack`` is 0. An
-access takes about 4 ``reg_clk`` cycles and 3 ``clk`` cycles.
+block lowers ``csr_ack``. A new request may start once ``csr_ack`` is 0. The
+port is registered on ``reg_clk`` before it crosses, and an access takes about
+8 ``reg_clk`` cycles at 100 MHz.
 
 Registers
 ---------
