@@ -11,12 +11,15 @@ LEVELS = warp_slice skoll_warp
 pnr_results = build/$(1)/pnr/results/asap7/$(1)/base
 pnr_make = taskset -c $(PNR_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/$(1)/pnr \
-	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) SKIP_REPORT_METRICS=1
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) SKIP_REPORT_METRICS=1 PNR_AIM=1 $(PNR_HOOKS_$(1))
+
+# Hooks that use the layout tool's own commands
+PNR_HOOKS_skoll_warp = PRE_GLOBAL_PLACE_TCL=tools/hooks/reset_layers.tcl
 
 # The flow takes the netlist as it is. Its copies are made here, and make is
 # told that they are up to date, so that no call starts synthesis again.
 define pnr_level
-.PHONY: netlist-$(1) floorplan-$(1) place-$(1) defs-$(1) reports-$(1) congestion-$(1) picture-$(1) clean-$(1)
+.PHONY: netlist-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) final-$(1) final-reports-$(1) defs-$(1) reports-$(1) congestion-$(1) picture-$(1) clean-$(1)
 
 netlist-$(1):
 	mkdir -p $(call pnr_results,$(1))
@@ -37,6 +40,30 @@ place-$(1): netlist-$(1)
 	$(call pnr_make,$(1)) run RUN_SCRIPT=flow/scripts/write_placed_netlist.tcl RUN_LOG_NAME_STEM=placed_netlist \
 		STAGE_ODB=$(call pnr_results,$(1))/3_place.odb NETLIST_OUT=build/$(1)/placed.v
 	$(MAKE) -f tools/pnr.mk reports-$(1) picture-$(1)
+
+# Clock tree, routing and the final layout, from the placed database
+cts-$(1): netlist-$(1)
+	$(call pnr_make,$(1)) -o $(call pnr_results,$(1))/1_2_yosys.v \
+		-o $(call pnr_results,$(1))/1_2_yosys.sdc cts
+
+grt-$(1): netlist-$(1)
+	$(call pnr_make,$(1)) -o $(call pnr_results,$(1))/1_2_yosys.v \
+		-o $(call pnr_results,$(1))/1_2_yosys.sdc grt
+
+final-$(1): netlist-$(1)
+	$(call pnr_make,$(1)) -o $(call pnr_results,$(1))/1_2_yosys.v \
+		-o $(call pnr_results,$(1))/1_2_yosys.sdc POST_DETAIL_ROUTE_TCL=tools/hooks/repair_routed.tcl finish
+	for kind in odb def gds v spef sdc; do \
+		cp $(call pnr_results,$(1))/6_final.$$$$kind build/$(1)/final.$$$$kind || exit 1; \
+	done
+	$$(MAKE) -f tools/pnr.mk final-reports-$(1)
+
+# Final timing at the slow and the fast corner, each in a session of its own
+final-reports-$(1):
+	$(call pnr_make,$(1)) run RUN_SCRIPT=flow/scripts/report_final.tcl CORNERS= CORNER=WC \
+		RUN_LOG_NAME_STEM=report_final_slow
+	$(call pnr_make,$(1)) run RUN_SCRIPT=flow/scripts/report_final.tcl CORNERS= CORNER=BC \
+		RUN_LOG_NAME_STEM=report_final_fast
 
 # A DEF beside each stage's database, for the open tools
 defs-$(1):
@@ -67,16 +94,30 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call pnr_level,$(level))))
 
-# SLICE ABSTRACT
-# An estimate from the placed slice until the routed one exists.
+# SLICE VIEWS
+# The LEF abstract and a timing view for each corner, from the routed slice.
+# Each view is written in a session with that corner's libraries alone.
 .PHONY: abstract-warp_slice
 abstract-warp_slice:
 	$(call pnr_make,warp_slice) run RUN_SCRIPT=flow/scripts/write_abstract.tcl \
 		RUN_LOG_NAME_STEM=abstract ABSTRACT_DIR=build/warp_slice/abstract
-	$(call pnr_make,warp_slice) run RUN_SCRIPT=flow/scripts/write_timing_view.tcl CORNER=TC \
+	$(call pnr_make,warp_slice) run RUN_SCRIPT=flow/scripts/write_timing_view.tcl CORNERS= CORNER=WC \
+		VIEW_NAME=slow RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_DIR=build/warp_slice/abstract
+	$(call pnr_make,warp_slice) run RUN_SCRIPT=flow/scripts/write_timing_view.tcl CORNERS= CORNER=TC \
 		VIEW_NAME=typical RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_DIR=build/warp_slice/abstract
-	$(call pnr_make,warp_slice) run RUN_SCRIPT=flow/scripts/write_timing_view.tcl CORNER=BC \
+	$(call pnr_make,warp_slice) run RUN_SCRIPT=flow/scripts/write_timing_view.tcl CORNERS= CORNER=BC \
 		VIEW_NAME=fast RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_DIR=build/warp_slice/abstract
+
+# CLOCK LATENCY BY SLICE ROW
+# At the slow and the fast corner, each in a session of its own
+.PHONY: clock-report-skoll_warp
+clock-report-skoll_warp:
+	$(call pnr_make,skoll_warp) run RUN_SCRIPT=flow/scripts/report_clock_rows.tcl CORNERS= CORNER=WC \
+		VIEW_NAME=slow REPORT_STAGE=$(or $(STAGE),6_final) CLOCK_REPORT=build/skoll_warp/clock_rows_slow.txt \
+		RUN_LOG_NAME_STEM=clock_rows_slow
+	$(call pnr_make,skoll_warp) run RUN_SCRIPT=flow/scripts/report_clock_rows.tcl CORNERS= CORNER=BC \
+		VIEW_NAME=fast REPORT_STAGE=$(or $(STAGE),6_final) CLOCK_REPORT=build/skoll_warp/clock_rows_fast.txt \
+		RUN_LOG_NAME_STEM=clock_rows_fast
 
 # TIMING REPAIR AFTER PLACEMENT
 # What timing repair leaves of the placed design, for the placed timing report
