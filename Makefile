@@ -3,14 +3,17 @@ SHELL := /bin/bash
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/flat.mk
+include tests/netsim.mk
 
 LEVELS := warp_slice skoll_warp
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci test-model model bench sizes latency check-floorplan equivalence-placed early signoff
+.PHONY: all ci test-model model bench sizes latency check-floorplan check-layout equivalence-placed early signoff
+.PHONY: clean-layout layout-warp_slice layout-skoll_warp signoff-warp_slice signoff-skoll_warp
 .PHONY: $(addprefix early-,$(LEVELS))
 
-all: synth place-warp_slice abstract-warp_slice place-skoll_warp
+all: synth layout-warp_slice layout-skoll_warp
 
 # CHECKS OF EVERY LANDING
 ci:
@@ -21,8 +24,8 @@ test-model:
 
 # Bench and mutants as the sign-off command runs them. The top's mutants are
 # drawn over every module, the slice's included, so the slice runs its bench only.
-BENCH_CHECKS_warp_slice := lock,design,bench
-BENCH_CHECKS_skoll_warp := lock,design,bench,mutants
+BENCH_CHECKS_warp_slice := lock,design,bench,coverage
+BENCH_CHECKS_skoll_warp := lock,design,bench,coverage,mutants
 
 bench: $(addprefix bench-,$(LEVELS))
 
@@ -61,9 +64,33 @@ latency:
 model:
 	$(MAKE) -C model/murphi
 
+# LAYOUT
+# Each level from its netlist to GDS. The slice's views come from its routed
+# layout, and the top reads them.
+clean-layout: clean-warp_slice clean-skoll_warp
+	rm -rf build/warp_slice/abstract build/warp_slice/final.* build/skoll_warp/final.*
+
+layout-warp_slice:
+	$(MAKE) place-warp_slice
+	$(MAKE) final-warp_slice
+	$(MAKE) abstract-warp_slice
+
+layout-skoll_warp:
+	$(MAKE) place-skoll_warp
+	$(MAKE) final-skoll_warp
+	$(MAKE) clock-report-skoll_warp
+	python3 flow/scripts/bump_sources.py --def build/skoll_warp/final.def --out build/skoll_warp/bumps.toml
+	diff -q build/skoll_warp/bumps.toml signoff/skoll_warp_bumps.toml
+
 # FULL SIGN-OFF
-# Clock trees, routing and GDS are not scripted yet, so this target stops
-# with an error rather than judge an unrouted layout.
+# Every level rebuilt to GDS, the sign-off command on each, slice first, and
+# the project's own checks on the routed layouts
 signoff:
-	@echo "make signoff: the flow ends at placement; routing and GDS stages are not written yet" >&2
-	@exit 1
+	python3 tests/ci.py --signoff
+
+signoff-warp_slice signoff-skoll_warp: signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$*
+
+check-layout:
+	python3 tests/check_floorplan.py --level warp_slice --def build/warp_slice/final.def
+	python3 tests/check_floorplan.py --level skoll_warp --def build/skoll_warp/final.def

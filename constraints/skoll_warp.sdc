@@ -33,6 +33,8 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
     # shift: reset synchronizers bypassed
     set_case_analysis 1 [get_ports test_mode]
+    # shift: both resets are held inactive while the chains shift
+    set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
     # shift: scan flops load scan data and every clock gate is held open
     set_case_analysis 1 [get_ports scan_en]
 } else {
@@ -84,6 +86,9 @@ set_input_delay {*}$clk_edge -min 0 $scan_inputs
 set_output_delay {*}$clk_edge -max 4000 $scan_outputs
 set_output_delay {*}$clk_edge -min 0 $scan_outputs
 if {$mode eq "func"} {
+    # Chain starts and ends carry only shift data. With scan_en held at 0 every
+    # scan flop loads its functional input, so func keeps their hold check alone.
+    set_false_path -setup -from $scan_inputs
     # Chain ends carry only shift data, so func keeps their hold check alone.
     set_false_path -setup -to $scan_outputs
 } elseif {$mode eq "layout"} {
@@ -109,8 +114,11 @@ set_output_delay {*}$reg_clk_edge -max 4000 $register_scan_out
 set_output_delay {*}$reg_clk_edge -min 0 $register_scan_out
 
 # RESETS
-# Both resets assert asynchronously, so they are bounded to one clk period and not timed for hold.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# Both resets assert asynchronously, so they are bounded to one clk period at the registers
+# and not timed for hold. The bound ends at registers because in func a reset also reaches the
+# synchronizers' test bypass gates, where test_mode stops it.
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] \
+    -to [concat [all_registers -data_pins] [all_registers -async_pins]]
 # Both resets assert asynchronously, so they are bounded to one clk period and not timed for hold.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 

@@ -9,6 +9,9 @@ from pathlib import Path
 
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 SIGNAL_LAYERS = {"warp_slice": {"M4", "M6"}, "skoll_warp": {"M5", "M7"}}
+ROUTING_LAYERS = {"warp_slice": ("M6", "M6"), "skoll_warp": ("M7", "M9")}
+PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
+SLVT_SHARE = 28.0
 TOLERANCE = 0.01
 FIGURES = []
 
@@ -38,15 +41,18 @@ class Layout:
         self.die = [self.um(value) for value in die.groups()]
         self.read_components(self.section(text, "COMPONENTS"))
         self.read_pins(self.section(text, "PINS"))
-        for layer, *corners in re.findall(
-                r"- LAYER (\S+)[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
-                self.section(text, "BLOCKAGES")):
-            self.blockages.append((layer, [self.um(value) for value in corners]))
+        self.blockages = self.read_blockages(text, self.um)
         self.supply_shapes = self.read_wires(self.section(text, "SPECIALNETS"))
         self.signal_shapes = self.read_wires(self.section(text, "NETS"))
 
     def um(self, value):
         return int(value) / self.dbu
+
+    @classmethod
+    def read_blockages(cls, text, um):
+        return [(layer, [um(value) for value in corners]) for layer, *corners in re.findall(
+            r"- LAYER (\S+)[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+            cls.section(text, "BLOCKAGES"))]
 
     @staticmethod
     def section(text, name):
@@ -222,6 +228,8 @@ def check_slice(layout, settings, sizes, netlist, chains):
         fail("routing layers", f"signals route {settings.get('MIN_ROUTING_LAYER')} to "
              f"{settings.get('MAX_ROUTING_LAYER')}, not M2 to M6")
 
+    check_wires(layout, "warp_slice", fail)
+    check_slvt(layout, fail)
     check_scan(layout, chains, 8, settings, fail)
     return failures
 
@@ -276,9 +284,46 @@ def check_top(layout, settings, sizes, chains):
         fail("keep-outs", f"{len(bands)} M6 band blockages over the slices, not 6 each")
     if settings.get("MAX_ROUTING_LAYER") != "M7":
         fail("routing layers", f"the top routes up to {settings.get('MAX_ROUTING_LAYER')}, not M7")
+    for layer, shape in layout.signal_shapes:
+        if layer == "M6" and any(overlaps(shape, band) for band in bands):
+            fail("M6 bands", f"an M6 wire at {shape[0]:.2f}, {shape[1]:.2f} um lies in a band over a slice")
+            break
+    check_wires(layout, "skoll_warp", fail)
+    check_slvt(layout, fail)
 
     check_scan(layout, chains, len(settings["SCAN_CHAIN_CLOCKS"].split()), settings, fail)
     return failures
+
+
+def layer_number(layer):
+    match = re.match(r"M(\d+)$", layer)
+    return int(match.group(1)) if match else 0
+
+
+# Wires of a routed level: signals up to the level's top routing layer and
+# supplies up to its top supply layer. A placed level has no signal wires.
+def check_wires(layout, level, fail):
+    signal_top, supply_top = ROUTING_LAYERS[level]
+    for layer, shape in layout.signal_shapes:
+        if layer_number(layer) > layer_number(signal_top):
+            fail("routing layers", f"a signal wire on {layer} at {shape[0]:.2f}, {shape[1]:.2f} um")
+            break
+    for layer, shape in layout.supply_shapes:
+        if layer_number(layer) > layer_number(supply_top):
+            fail("routing layers", f"a supply wire on {layer} at {shape[0]:.2f}, {shape[1]:.2f} um")
+            break
+
+
+def check_slvt(layout, fail):
+    cells = [master for master, *_ in layout.components.values()
+             if "_ASAP7_75t_" in master and not master.startswith(PHYSICAL_CELLS)]
+    if not cells:
+        return
+    slvt = sum(1 for master in cells if master.endswith("_SL"))
+    share = 100.0 * slvt / len(cells)
+    FIGURES.append(f"SLVT {slvt} of {len(cells)} cells ({share:.1f}%)")
+    if share > SLVT_SHARE:
+        fail("SLVT share", f"{share:.1f}% of cells are SLVT, over {SLVT_SHARE:.0f}%")
 
 
 def check_scan(layout, chains, count, settings, fail):
@@ -303,6 +348,11 @@ def check_scan(layout, chains, count, settings, fail):
 def run(level, def_path, settings_path, chains_path, netlist):
     settings = read_settings(settings_path)
     layout = Layout(def_path)
+    # The final DEF is written without routing blockages, so a routed level
+    # takes its reserved bands from its placed DEF.
+    placed = Path(f"build/{level}/placed.def")
+    if not layout.blockages and placed.exists() and Path(def_path) != placed:
+        layout.blockages = Layout.read_blockages(placed.read_text(), layout.um)
     lefs = list(PLATFORM.glob("lef/*.lef")) + [Path("build/warp_slice/abstract/warp_slice.lef")]
     sizes = read_sizes([path for path in lefs if path.exists()])
     chains = read_chains(chains_path) if Path(chains_path).exists() else []
@@ -321,16 +371,21 @@ def report(failures, checks):
             print(f"     and {len(messages) - 5} more")
 
 
-# A copy of the placed slice with a pin moved to M5, a bank turned and a
-# strap laid in a band, and settings that start at 60% and route M7.
+# A copy of the slice with a pin moved to M5, a bank turned, a strap laid in
+# a band, every LVT cell made SLVT and a supply wire on M7, and settings that
+# start at 60% and route M7.
 def spoil(def_path, settings_path, folder):
     text = Path(def_path).read_text()
     text = re.sub(r"(- clk \+ NET clk.*?\+ LAYER )M[46]", r"\1M5", text, count=1, flags=re.S)
     text = re.sub(r"(u_bank0\S* fakeram_256x128 .*?\) )FN", r"\1N", text, count=1)
-    band = re.search(r"- LAYER M6 RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
+    placed = Path(def_path).with_name("placed.def")
+    band = re.search(r"- LAYER M6 RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)",
+                     text if "BLOCKAGES" in text else placed.read_text())
     middle = (int(band.group(2)) + int(band.group(4))) // 2
     text = text.replace("+ ROUTED M4 0", f"+ ROUTED M6 288 + SHAPE STRIPE ( 0 {middle} ) ( 132000 {middle} )\n"
                         "      NEW M4 0", 1)
+    text = re.sub(r"(- \S+ \w+_ASAP7_75t_)L ", r"\1SL ", text)
+    text = text.replace("+ ROUTED M4 0", "+ ROUTED M7 0", 1) if "+ ROUTED M4 0" in text else text
     bad_def = Path(folder) / "spoiled.def"
     bad_def.write_text(text)
     settings = Path(settings_path).read_text()
@@ -355,9 +410,10 @@ def main():
     chains_path = args.chains or f"build/{level}/pnr/reports/asap7/{level}/base/scan_chains.txt"
     netlist = args.netlist or f"build/{level}/synth/synth.v"
     netlist = netlist if Path(netlist).exists() else None
-    checks = ["utilization", "aspect", "pins", "macros", "keep-outs", "M6 bands", "routing layers", "scan"]
+    checks = ["utilization", "aspect", "pins", "macros", "keep-outs", "M6 bands", "routing layers",
+              "SLVT share", "scan"]
     if level == "skoll_warp":
-        checks = ["macros", "channels", "pins", "keep-outs", "routing layers", "scan"]
+        checks = ["macros", "channels", "pins", "keep-outs", "M6 bands", "routing layers", "SLVT share", "scan"]
     for path in (def_path, settings_path):
         if not Path(path).exists():
             print(f"FAIL {path} is missing")
@@ -375,7 +431,7 @@ def main():
     with tempfile.TemporaryDirectory() as folder:
         bad_def, bad_settings = spoil(def_path, settings_path, folder)
         spoiled = run(level, bad_def, bad_settings, chains_path, netlist)
-    expected = {"utilization", "pins", "macros", "M6 bands", "routing layers"}
+    expected = {"utilization", "pins", "macros", "M6 bands", "routing layers", "SLVT share"}
     missed = expected - set(spoiled)
     for check in sorted(expected & set(spoiled)):
         print(f"spoiled copy fails {check}: {spoiled[check][0]}")

@@ -10,9 +10,24 @@ set bank_width [microns [[bank_master] getWidth]]
 set pair_width [expr {2 * $bank_width + $::env(SLICE_PIN_CHANNEL)}]
 set rows [bank_rows]
 
+# The bank pins are M4 stubs on the west edge. A row is moved down, less than
+# a track pitch, until they lie on the M4 tracks, or the router finds no
+# access to them.
+set m4 [[[ord::get_db] getTech] findLayer M4]
+set tracks [[ord::get_db_block] findTrackGrid $m4]
+set ::track_ys [$tracks getGridY]
+set ::track_step [expr {[lindex $::track_ys 1] - [lindex $::track_ys 0]}]
+set pin_box [lindex [[lindex [[[bank_master] findMTerm {addr_in[0]}] getMPins] 0] getGeometry] 0]
+set ::pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+proc on_track {y} {
+    set pin_y [expr {[dbu $y] + $::pin_offset}]
+    set below [expr {($pin_y - [lindex $::track_ys 0]) % $::track_step}]
+    return [microns [expr {[dbu $y] - $below}]]
+}
+
 set banks [slice_banks]
 for {set pair 0} {$pair < 4} {incr pair} {
-    set row_bottom [lindex $rows [expr {$pair / 2}] 0]
+    set row_bottom [on_track [lindex $rows [expr {$pair / 2}] 0]]
     set pair_x [expr {$die_x1 + ($pair % 2) * $pair_width}]
     set even [lindex $banks [expr {2 * $pair}]]
     set odd [lindex $banks [expr {2 * $pair + 1}]]

@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] slice_plan.tcl]
-load_design 3_place.odb 3_place.sdc
+load_design 6_final.odb 6_final.sdc
 file mkdir $::env(ABSTRACT_DIR)
 
 # LEF
@@ -39,14 +39,3 @@ while {[gets $source line] >= 0} {
 close $source
 close $target
 file delete $lef.full
-
-# TIMING VIEW
-# An estimate from placement parasitics and ideal clocks, at the slow corner.
-# The constraints are read again without port drivers, which a view would
-# otherwise count into every arc.
-set ::env(TIMING_MODE) func
-set ::env(SDC_NO_DRIVERS) 1
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
-write_timing_model -library_name warp_slice_slow_placed_estimate \
-    $::env(ABSTRACT_DIR)/warp_slice_slow.lib

@@ -2,18 +2,30 @@ export DESIGN_NAME = skoll_warp
 export PLATFORM    = asap7
 
 # NETLIST AND CONSTRAINTS
-# The slice's views are estimates from its placed layout until it is routed.
 export SYNTH_NETLIST_FILES ?= build/skoll_warp/synth/synth.v
 export SDC_FILE            ?= constraints/skoll_warp.sdc
 export TIMING_MODE          = layout
 export CORNER               = WC
+VIEW_TAG   = $(if $(filter BC,$(CORNER)),fast,$(if $(filter TC,$(CORNER)),typical,slow))
+CORNER_TAG = $(if $(filter BC,$(CORNER)),FF,$(if $(filter TC,$(CORNER)),TT,SS))
 export ASAP7_USE_VT         = LVT SLVT
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
                               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                               build/warp_slice/abstract/warp_slice.lef
 export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
-                              $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-                              build/warp_slice/abstract/warp_slice_slow.lib
+                              $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_$(CORNER_TAG)_nldm_220123.lib \
+                              build/warp_slice/abstract/warp_slice_$(VIEW_TAG).lib
+export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+                              build/warp_slice/final.gds
+
+# Setup is repaired at the slow corner and hold at both.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+                        build/warp_slice/abstract/warp_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
+                        build/warp_slice/abstract/warp_slice_fast.lib
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
 
 # FLOORPLAN
@@ -56,6 +68,27 @@ export PLACE_DENSITY = 0.5
 # TIMING REPAIR AFTER PLACEMENT
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/scripts/dont_use.tcl
 
+# CLOCK TREE
+# The trunk script places a tap per slice row and lists the nets that get a
+# tree. Timing repair runs in POST_CTS_TCL, after the constraints are read
+# again with the tree built.
+export LEVEL_SDC              = constraints/skoll_warp.sdc
+export TOP_TAP_BUFFER         = BUFx16f_ASAP7_75t_L
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_MAX_SKEW           = 25
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = flow/scripts/top_trunk.tcl
+export POST_CTS_TCL           = flow/scripts/cts_repair.tcl
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 15
+
+# FILL
+# Gaps beside the RVT clock gates take RVT fillers.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+                    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L \
+                    FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+
 # ROUTING
+export PRE_FINAL_REPORT_TCL = flow/scripts/top_final_rc.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -6,12 +6,21 @@ export SYNTH_NETLIST_FILES ?= build/warp_slice/synth/synth.v
 export SDC_FILE            ?= constraints/warp_slice.sdc
 export TIMING_MODE          = layout
 export CORNER               = WC
+CORNER_TAG = $(if $(filter BC,$(CORNER)),FF,$(if $(filter TC,$(CORNER)),TT,SS))
 export ASAP7_USE_VT         = LVT SLVT
 # The clock gate wrapper instantiates the RVT gate, so its view comes too.
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
-                              $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+                              $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_$(CORNER_TAG)_nldm_220123.lib
+export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+# Setup is repaired at the slow corner and hold at both.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib
 
 # Flops with a Q output have no scan twin, and RVT serves the clock gates of
 # the RTL alone. The platform sets this list after the design, hence override.
@@ -51,6 +60,25 @@ export PLACE_DENSITY = 0.64
 
 # TIMING REPAIR AFTER PLACEMENT
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/scripts/dont_use.tcl
+
+# CLOCK TREE
+# Timing repair runs in POST_CTS_TCL, after the constraints are read again
+# with the tree built.
+export LEVEL_SDC              = constraints/warp_slice.sdc
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_MAX_SKEW           = 25
+export CTS_ARGS               = -buf_list {$(CTS_BUF_LIST)} -max_skew $(CTS_MAX_SKEW)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = flow/scripts/cts_wires.tcl
+export POST_CTS_TCL           = flow/scripts/cts_repair.tcl
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 15
+
+# FILL
+# Gaps beside the RVT clock gates take RVT fillers.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+                    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L \
+                    FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
