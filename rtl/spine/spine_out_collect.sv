@@ -76,12 +76,23 @@ module spine_out_collect #(
   logic [5:0]  port_index;      // pixel index of the next pixel to enter the port
   logic [17:0] waiting_block;
 
+  // pix_ready comes late from the port, so each next value is found for a
+  // free and for a held port, and port_free only selects. A pixel is always
+  // written to the FIFO slot at the write pointer, which is free unless the
+  // FIFO is full, and the pointer moves only if the pixel stays there.
+  logic        free_push;
+  logic [4:0]  count_plus;
+  logic [4:0]  count_minus;
+
   assign port_free = !pix_valid || pix_ready;
   assign fifo_empty = fifo_count == 5'd0;
   assign from_fifo = port_free && !fifo_empty;
   assign bypass = port_free && fifo_empty && in_valid;
-  assign moved = from_fifo || bypass;
-  assign push = in_valid && !bypass;
+  assign moved = port_free && (!fifo_empty || in_valid);
+  assign free_push = in_valid && !fifo_empty;
+  assign push = port_free ? free_push : in_valid;
+  assign count_plus = fifo_count + 5'd1;
+  assign count_minus = fifo_count - 5'd1;
 
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
     logic        gated_clk;
@@ -89,7 +100,7 @@ module spine_out_collect #(
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push && fifo_wr == 4'(i)),
+      .enable      (in_valid && fifo_wr == 4'(i)),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
@@ -113,7 +124,10 @@ module spine_out_collect #(
         fifo_wr <= fifo_wr + 4'd1;
       if (from_fifo)
         fifo_rd <= fifo_rd + 4'd1;
-      fifo_count <= fifo_count + 5'(push) - 5'(from_fifo);
+      if (port_free)
+        fifo_count <= free_push ? fifo_count : (fifo_empty ? fifo_count : count_minus);
+      else
+        fifo_count <= in_valid ? count_plus : fifo_count;
       if (in_valid)
         in_index <= in_index + 6'd1;
       if (moved)
@@ -209,20 +223,22 @@ module spine_out_collect #(
   end
 
   // FRAME END
+  // pix_ready comes late from the port, so the end of a block is registered
+  // before it moves the block count, and frame_done follows a cycle later.
   logic [5:0]  pixel_count;
   logic [16:0] block_count;
   logic        block_end;
 
-  assign block_end = pix_valid && pix_ready && pixel_count == 6'(BLOCK_PIXELS - 1);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pixel_count <= '0;
+      block_end <= 1'b0;
       block_count <= '0;
       frame_done <= 1'b0;
     end else begin
       if (pix_valid && pix_ready)
         pixel_count <= pixel_count + 6'd1;
+      block_end <= pix_valid && pix_ready && pixel_count == 6'(BLOCK_PIXELS - 1);
       if (block_end)
         block_count <= (block_count == LAST_BLOCK) ? 17'd0 : block_count + 17'd1;
       frame_done <= block_end && block_count == LAST_BLOCK;

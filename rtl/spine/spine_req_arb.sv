@@ -309,7 +309,13 @@ module spine_req_arb #(
 
   // TAG FIFO
   // The head sits in its own register, so the fill side has the slice and
-  // entry of the next beat at the edge that captures it.
+  // entry of the next beat at the edge that captures it. The pop comes late
+  // in the cycle from the fabric port, so every next value is found both
+  // with and without a pop, and the pop only selects. A push always writes
+  // the body slot at the write pointer, which is free whenever a push can
+  // come (the credits allow at most 32 tiles in flight), and the pointer
+  // moves only if the entry stays in the body. The push comes late too, from
+  // fab_req_ready, so the count's sums are ready before either is known.
   logic [9:0] tag_body [TAG_BODY];
   logic [4:0] body_wr;
   logic [4:0] body_rd;
@@ -317,28 +323,40 @@ module spine_req_arb #(
   logic       push;
   logic       pop;
   logic       body_empty;
-  logic       push_to_head;
-  logic       push_to_body;
-  logic       body_to_head;
+
+  logic       hold_to_body;        // without a pop
+  logic       hold_to_head;
+  logic       pop_to_body;         // with a pop
+  logic       pop_from_body;
+  logic       pop_to_head;
+  logic [9:0] pop_head;
+  logic [9:0] hold_head;
+  logic [5:0] count_plus;
+  logic [5:0] count_minus;
 
   assign push = fab_req_valid && fab_req_ready;
   assign pop = tag_pop && tag_valid;
   assign body_empty = body_count == 6'd0;
-  assign body_to_head = pop && !body_empty;
-  assign push_to_head = push && (!tag_valid || (pop && body_empty));
-  assign push_to_body = push && !push_to_head;
+
+  assign hold_to_head = push && !tag_valid;
+  assign hold_to_body = push && tag_valid;
+  assign pop_from_body = !body_empty;
+  assign pop_to_head = push && body_empty;
+  assign pop_to_body = push && !body_empty;
+
+  assign hold_head = hold_to_head ? {out_slice, out_entry} : {tag_slice, tag_entry};
+  assign pop_head = pop_from_body ? tag_body[body_rd] : {out_slice, out_entry};
+  assign count_plus = body_count + 6'd1;
+  assign count_minus = body_count - 6'd1;
 
   function automatic logic [4:0] body_next(input logic [4:0] pointer);
     return (pointer == 5'(TAG_BODY - 1)) ? 5'd0 : pointer + 5'd1;
   endfunction
 
   always_ff @(posedge clk) begin
-    if (push_to_body)
+    if (push)
       tag_body[body_wr] <= {out_slice, out_entry};
-    if (body_to_head)
-      {tag_slice, tag_entry} <= tag_body[body_rd];
-    else if (push_to_head)
-      {tag_slice, tag_entry} <= {out_slice, out_entry};
+    {tag_slice, tag_entry} <= pop ? pop_head : hold_head;
   end
 
   always_ff @(posedge clk) begin
@@ -348,15 +366,15 @@ module spine_req_arb #(
       body_rd <= '0;
       body_count <= '0;
     end else begin
-      if (push_to_head || body_to_head)
-        tag_valid <= 1'b1;
-      else if (pop)
-        tag_valid <= 1'b0;
-      if (push_to_body)
+      tag_valid <= pop ? (pop_from_body || push) : (tag_valid || push);
+      if (pop ? pop_to_body : hold_to_body)
         body_wr <= body_next(body_wr);
-      if (body_to_head)
+      if (pop && pop_from_body)
         body_rd <= body_next(body_rd);
-      body_count <= body_count + 6'(push_to_body) - 6'(body_to_head);
+      if (pop)
+        body_count <= body_empty ? 6'd0 : (push ? body_count : count_minus);
+      else
+        body_count <= hold_to_body ? count_plus : body_count;
     end
   end
 
