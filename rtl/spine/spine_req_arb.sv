@@ -310,12 +310,12 @@ module spine_req_arb #(
   // TAG FIFO
   // The head sits in its own register, so the fill side has the slice and
   // entry of the next beat at the edge that captures it. The pop comes late
-  // in the cycle from the fabric port, so every next value is found both
-  // with and without a pop, and the pop only selects. A push always writes
-  // the body slot at the write pointer, which is free whenever a push can
-  // come (the credits allow at most 32 tiles in flight), and the pointer
-  // moves only if the entry stays in the body. The push comes late too, from
-  // fab_req_ready, so the count's sums are ready before either is known.
+  // in the cycle from the fabric port, so it only selects the head's next
+  // value, and the body's read side follows a cycle later. That is safe
+  // because two pops are at least a tile's beats apart. A push while the
+  // head is valid always enters the body. If it meets a pop of the last
+  // entry, the head takes it at once as well, and the body drops it again
+  // with the delayed read.
   logic [9:0] tag_body [TAG_BODY];
   logic [4:0] body_wr;
   logic [4:0] body_rd;
@@ -323,12 +323,8 @@ module spine_req_arb #(
   logic       push;
   logic       pop;
   logic       body_empty;
-
-  logic       hold_to_body;        // without a pop
-  logic       hold_to_head;
-  logic       pop_to_body;         // with a pop
-  logic       pop_from_body;
-  logic       pop_to_head;
+  logic       to_body;
+  logic       from_body;           // the body's read of the last pop
   logic [9:0] pop_head;
   logic [9:0] hold_head;
   logic [5:0] count_plus;
@@ -337,17 +333,12 @@ module spine_req_arb #(
   assign push = fab_req_valid && fab_req_ready;
   assign pop = tag_pop && tag_valid;
   assign body_empty = body_count == 6'd0;
-
-  assign hold_to_head = push && !tag_valid;
-  assign hold_to_body = push && tag_valid;
-  assign pop_from_body = !body_empty;
-  assign pop_to_head = push && body_empty;
-  assign pop_to_body = push && !body_empty;
-
-  assign hold_head = hold_to_head ? {out_slice, out_entry} : {tag_slice, tag_entry};
-  assign pop_head = pop_from_body ? tag_body[body_rd] : {out_slice, out_entry};
+  assign to_body = push && tag_valid;
   assign count_plus = body_count + 6'd1;
   assign count_minus = body_count - 6'd1;
+
+  assign hold_head = (push && !tag_valid) ? {out_slice, out_entry} : {tag_slice, tag_entry};
+  assign pop_head = body_empty ? {out_slice, out_entry} : tag_body[body_rd];
 
   function automatic logic [4:0] body_next(input logic [4:0] pointer);
     return (pointer == 5'(TAG_BODY - 1)) ? 5'd0 : pointer + 5'd1;
@@ -362,20 +353,26 @@ module spine_req_arb #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_valid <= 1'b0;
+      from_body <= 1'b0;
       body_wr <= '0;
       body_rd <= '0;
       body_count <= '0;
     end else begin
-      tag_valid <= pop ? (pop_from_body || push) : (tag_valid || push);
-      if (pop ? pop_to_body : hold_to_body)
+      tag_valid <= pop ? (!body_empty || push) : (tag_valid || push);
+      from_body <= pop && (!body_empty || push);
+      if (to_body)
         body_wr <= body_next(body_wr);
-      if (pop && pop_from_body)
+      if (from_body)
         body_rd <= body_next(body_rd);
-      if (pop)
-        body_count <= body_empty ? 6'd0 : (push ? body_count : count_minus);
+      // The push comes late from fab_req_ready, so it only selects.
+      if (to_body)
+        body_count <= from_body ? body_count : count_plus;
       else
-        body_count <= hold_to_body ? count_plus : body_count;
+        body_count <= from_body ? count_minus : body_count;
     end
   end
+
+  // The delayed read is safe only while pops come at least two cycles apart.
+  pop_spacing: assert property (@(posedge clk) disable iff (!rst_n) pop |=> !pop);
 
 endmodule
