@@ -13,8 +13,11 @@ pnr_make = taskset -c $(PNR_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 	DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/$(1)/pnr \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) SKIP_REPORT_METRICS=1 PNR_AIM=1 $(PNR_HOOKS_$(1))
 
-# Hooks that use the layout tool's own commands
-PNR_HOOKS_skoll_warp = PRE_GLOBAL_PLACE_TCL=tools/hooks/reset_layers.tcl
+# Hooks and tree options of the layout tool's own. Both trees keep to a skew
+# limit, so the builder spends no skew on timing.
+PNR_HOOKS_warp_slice = CTS_TREE_OPTIONS="-max_skew 25"
+PNR_HOOKS_skoll_warp = CTS_TREE_OPTIONS="-max_skew 25" ROUTED_HOLD_MARGIN=30 \
+	PRE_GLOBAL_PLACE_TCL=tools/hooks/reset_layers.tcl PRE_GLOBAL_ROUTE_TCL=tools/hooks/trunk_layers.tcl
 
 # The flow takes the netlist as it is. Its copies are made here, and make is
 # told that they are up to date, so that no call starts synthesis again.
@@ -107,6 +110,14 @@ abstract-warp_slice:
 		VIEW_NAME=typical RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_DIR=build/warp_slice/abstract
 	$(call pnr_make,warp_slice) run RUN_SCRIPT=flow/scripts/write_timing_view.tcl CORNERS= CORNER=BC \
 		VIEW_NAME=fast RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_DIR=build/warp_slice/abstract
+
+# SLICE PORT GROUP SLACK
+.PHONY: port-groups-warp_slice
+port-groups-warp_slice:
+	$(call pnr_make,warp_slice) run RUN_SCRIPT=flow/scripts/report_port_groups.tcl CORNERS= CORNER=WC \
+		PORT_GROUP_REPORT=build/warp_slice/port_groups_slow.csv RUN_LOG_NAME_STEM=port_groups_slow
+	$(call pnr_make,warp_slice) run RUN_SCRIPT=flow/scripts/report_port_groups.tcl CORNERS= CORNER=BC \
+		PORT_GROUP_REPORT=build/warp_slice/port_groups_fast.csv RUN_LOG_NAME_STEM=port_groups_fast
 
 # CLOCK LATENCY BY SLICE ROW
 # At the slow and the fast corner, each in a session of its own

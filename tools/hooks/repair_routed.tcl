@@ -1,4 +1,10 @@
 # Timing repair on extracted parasitics after detailed routing. Late long
 # nets go to faster layers first, such as the reset's way down the spine.
-repair_routed_timing -setup_margin 5 -hold_margin 8 \
+# The step sets no cell restrictions of its own, so they are set here.
+set_dont_use $::env(DONT_USE_CELLS)
+# The top asks more hold margin than it needs, because this session holds
+# both corners, and its fast-corner hold at the ports read about 20 ps better
+# than in a session of the fast corner alone.
+set hold_margin [expr {[info exists ::env(ROUTED_HOLD_MARGIN)] ? $::env(ROUTED_HOLD_MARGIN) : 8}]
+repair_routed_timing -setup_margin 5 -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
