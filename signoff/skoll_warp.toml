@@ -1,4 +1,4 @@
-include = "signoff/skoll_warp.limits.toml"
+include = ["signoff/skoll_warp.limits.toml", "signoff/skoll_warp_bumps.toml"]
 design = "design.json"
 
 [vars]

@@ -46,3 +46,18 @@ input_ns = [0.02, 5.5]
 output_ns = [-0.02, 5.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+[[allow]]
+what = "unread_input"
+names = ["fill_data[120]", "fill_data[121]", "fill_data[122]", "fill_data[123]", "fill_data[124]", "fill_data[125]", "fill_data[126]", "fill_data[127]", "fill_data[248]", "fill_data[249]", "fill_data[250]", "fill_data[251]", "fill_data[252]", "fill_data[253]", "fill_data[254]", "fill_data[255]"]
+reason = "a bank word holds four 30-bit pixels in bits 119:0, so the top 8 bits of each of the beat's two words carry nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_entry[6]"]
+reason = "the entry port is 7 bits wide for 128 tile entries; at the built size of 64 entries its top bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["slice_id[2]"]
+reason = "a slice works alike for both eyes, since the spine gives each eye its own vertex bus and tags its requests; the eye bit stays on the port so that one master serves all eight"

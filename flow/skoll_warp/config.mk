@@ -69,13 +69,14 @@ export PLACE_DENSITY = 0.5
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/scripts/dont_use.tcl
 
 # CLOCK TREE
-# The trunk script places a tap per slice row and lists the nets that get a
-# tree. Timing repair runs in POST_CTS_TCL, after the constraints are read
+# The trunk script builds the trunk and its taps and lists the nets that get
+# a tree. Timing repair runs in POST_CTS_TCL, after the constraints are read
 # again with the tree built.
 export LEVEL_SDC              = constraints/skoll_warp.sdc
-export TOP_TAP_BUFFER         = BUFx16f_ASAP7_75t_L
+export TOP_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_L
+export TOP_TRUNK_STEP         = 200
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export CTS_MAX_SKEW           = 25
+export CTS_TREE_OPTIONS      ?=
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = flow/scripts/top_trunk.tcl
 export POST_CTS_TCL           = flow/scripts/cts_repair.tcl

@@ -66,8 +66,8 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/scripts/dont_use.tcl
 # with the tree built.
 export LEVEL_SDC              = constraints/warp_slice.sdc
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export CTS_MAX_SKEW           = 25
-export CTS_ARGS               = -buf_list {$(CTS_BUF_LIST)} -max_skew $(CTS_MAX_SKEW)
+export CTS_TREE_OPTIONS      ?=
+export CTS_ARGS               = -buf_list {$(CTS_BUF_LIST)} $(CTS_TREE_OPTIONS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = flow/scripts/cts_wires.tcl
 export POST_CTS_TCL           = flow/scripts/cts_repair.tcl
