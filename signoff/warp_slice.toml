@@ -31,6 +31,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# Revised port budgets, as shares of the period in the constraints
+[[timing.port]]
+name = "fill_*"
+modes = ["func"]
+input_ns = [0.02, 0.419]
+
+[[timing.port]]
+name = "vtx_*"
+modes = ["func"]
+input_ns = [0.02, 0.415]
+output_ns = [-0.02, 0.365]
+
+[[timing.port]]
+name = "treq_*"
+modes = ["func"]
+input_ns = [0.02, 0.365]
+output_ns = [-0.02, 0.379]
+
+[[timing.port]]
+name = "px_*"
+modes = ["func"]
+input_ns = [0.02, 0.449]
+output_ns = [-0.02, 0.355]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.02, 0.549]
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

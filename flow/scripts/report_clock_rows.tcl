@@ -97,7 +97,7 @@ proc port_registers {group} {
         }
         set forward [expr {[$bterm getIoType] eq "INPUT"}]
         set nets [list [$bterm getNet]]
-        for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+        for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
             set next {}
             foreach net $nets {
                 foreach iterm [$net getITerms] {
