@@ -88,7 +88,7 @@ congestion-$(1):
 picture-$(1):
 	QT_QPA_PLATFORM=offscreen $(call pnr_make,$(1)) run OPENROAD_EXE=$(VIEW_EXE) \
 		RUN_SCRIPT=flow/scripts/save_picture.tcl RUN_LOG_NAME_STEM=picture \
-		PICTURE_DEF=build/$(1)/placed.def PICTURE_PNG=$$(abspath $$(or $$(PICTURE_PNG),build/$(1)/placed.png)) \
+		PICTURE_DEF=$$(or $$(PICTURE_SOURCE),build/$(1)/placed.def) PICTURE_PNG=$$(abspath $$(or $$(PICTURE_PNG),build/$(1)/placed.png)) \
 		PICTURE_WIDTH=$$(or $$(PICTURE_WIDTH),1600)
 
 clean-$(1):

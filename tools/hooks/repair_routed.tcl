@@ -6,5 +6,5 @@ set_dont_use $::env(DONT_USE_CELLS)
 # both corners, and its fast-corner hold at the ports read about 20 ps better
 # than in a session of the fast corner alone.
 set hold_margin [expr {[info exists ::env(ROUTED_HOLD_MARGIN)] ? $::env(ROUTED_HOLD_MARGIN) : 8}]
-repair_routed_timing -setup_margin 5 -hold_margin $hold_margin \
+repair_routed_timing -setup_margin 5 -hold_margin $hold_margin -rounds 6 \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
