@@ -41,9 +41,11 @@ foreach inst [$block getInsts] {
 }
 set ::trunk_x [expr {$mesh_x1 - $trunk_width - 2.0}]
 
+# The buffer takes the net's name with _buffer added, since a netlist cannot
+# hold a net and an instance of one name.
 proc add_trunk_buffer {name input_net y} {
     set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_TRUNK_BUFFER)] $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_TRUNK_BUFFER)] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input_net
