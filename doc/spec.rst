@@ -424,10 +424,15 @@ data held stable while it is sampled. The crossings are bounded by one ``clk``
 period (909 ps) of maximum delay.
 
 ``clk`` enters at the north edge of the spine. The top builds its own trunk down
-the spine centre on M7 with a double-width rule and one tap per slice row. Each
-tap feeds both slice ``clk`` pins of its row and the spine registers of that
-row, balanced to the slice pin plus the slice's insertion delay from its timing
-model. Each slice builds its own tree from its ``clk`` pin.
+the spine on M7, in the strip west of the mesh column, as a balanced binary
+tree of strong buffers: a line of repeaters at most 200 um apart to the middle
+of the spine, a branch to the middle of each half, and one tap per slice row,
+level with the row's slice ``clk`` pins. Each tap feeds both slice ``clk`` pins
+of its row and the spine registers nearest that row, balanced to the slice pin
+plus the slice's insertion delay from its timing view. The trees behind the
+spine's clock gates are built first, so that the taps' trees balance the gated
+registers against the rest. Each slice builds its own tree from its ``clk``
+pin.
 
 Resets
 ------
@@ -471,8 +476,12 @@ func      0            0              ``clk`` 909 ps, ``reg_clk`` 10 ns
 shift     1            1              both 10 ns
 ========  ===========  =============  ===========================
 
-Every register is on a scan chain. A chain holds one clock domain and at most
-2,000 flops, and is stitched by location after global placement. The slice has
+Every register is on a scan chain but for twelve flops at the top that clear
+asynchronously: the two stages of each of the four reset synchronizers and
+the port flops of ``fab_req_valid``, ``fab_rsp_ready``, ``pix_l_valid`` and
+``pix_r_valid``. ASAP7 has no scan flop with an asynchronous clear. A chain
+holds one clock domain and at most 2,000 flops, and is stitched by location
+after global placement. The slice has
 its own chains, whose ends are slice ports wired to top ports. Clock gates are
 ``clock_gate`` cells with their test enable on ``scan_en``. A reset follows every
 return from test mode.
@@ -544,7 +553,9 @@ router are at the north end, and the collectors and pixel ports at the south
 end.
 
 Power. The slice has M1 and M2 rails and M5 and M6 straps, and its supply pins
-are its M6 straps. The top has M7 straps and an M8 and M9 mesh, fed from a bump
+are its M6 straps. The M5 straps are 0.216 um wide, nearly twice the width of the first
+grid, because a cell in the middle of a reserved band draws its current over
+7.3 um of M5 and the first routed slice dropped 0.91% there. The top has M7 straps and an M8 and M9 mesh, fed from a bump
 array with each rail's bumps 50 um apart. Estimated power is about 35 mW a slice
 and 300 mW in all. The 2.5% static drop of each rail is shared out as 0.8%
 inside the slice and 1.7% at the top, since the two drops add.
@@ -574,4 +585,25 @@ top    69       slice k (l0 to l3 are 0 to 3, r0 to r3 are 4 to 7) uses
                 ``clk`` flops and chain 68 its ``reg_clk`` flops
 =====  =======  ======================================================
 
-A slice holds about 12,000 flops, so its eight chains stay under 2,000 each.
+A slice holds 14,469 flops, so its eight chains hold 1,808 or 1,809 each. The
+spine's four ``clk`` chains hold 1,882 or 1,883 and its ``reg_clk`` chain 79.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 618cb7f, the last change that the first routed
+runs called for. Later RTL changes cite the report, review finding or failing
+test that calls for them. The outlines are frozen with it.
+
+==========  ===================  =========================================
+level       outline              derivation
+==========  ===================  =========================================
+slice       132.894 x 264.870    11,236 um2 of banks, 7,176 um2 of cells and
+                                 157 um2 of taps of the synthesized slice
+                                 (40,215 cells) fill 52.8% of it; the width
+                                 is set by the two bank pairs and the east
+                                 column, and the height is rounded up to
+                                 whole cell rows
+die         343.062 x 1095.660   two slices and the 77.3 um spine wide, four
+                                 slice rows and three 12 um channels tall
+==========  ===================  =========================================
