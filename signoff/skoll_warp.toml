@@ -81,6 +81,22 @@ reason = "outside resets, asserted asynchronously and released through reset_syn
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers in shift"
+from = ["scan_in"]
+to = ["u_slice_l*.scan_in", "u_slice_r*.scan_in"]
+modes = ["func"]
+reason = "chain inputs carry shift data only; in func scan_en holds every scan flop on its functional input, so the constraints take them off setup and keep their hold check"
+
+[[allow]]
+what = "constant_output"
+names = ["fab_req_data[40]", "fab_req_data[41]", "fab_req_data[42]", "fab_req_data[43]", "fab_req_data[44]", "fab_req_data[45]", "fab_req_data[46]", "fab_req_data[47]"]
+reason = "a tile request carries its beat count less one (15 at 64 entries) in bits 45:40 and two spare bits, all fixed by TILE_ENTRIES"
+
+[[allow]]
+what = "constant_output"
+names = ["pix_l_data[30]", "pix_l_data[31]", "pix_r_data[30]", "pix_r_data[31]"]
+reason = "a pixel is RGB 10:10:10 in bits 29:0 of the 32-bit stream; bits 31:30 are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "registers are 32-bit words at word-aligned addresses, so the two low address bits are not decoded"
