@@ -19,6 +19,11 @@ name = "shift"
 sdc = ["constraints/skoll_warp.sdc"]
 vars = { TIMING_MODE = "shift" }
 
+# Power comes from the workload at the signed-off register clock of 10 ns;
+# the bench's own runs program the registers at 1.25 ns to save time.
+[power]
+workload = "+test=workload"
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.v"]

@@ -68,6 +68,35 @@ output_ns = [-0.02, 0.4999]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
+# The shares apply in shift too, at its 10 ns period
+[[timing.port]]
+name = "fill_*"
+modes = ["shift"]
+input_ns = [0.02, 4.61]
+
+[[timing.port]]
+name = "vtx_*"
+modes = ["shift"]
+input_ns = [0.02, 4.56]
+output_ns = [-0.02, 4.01]
+
+[[timing.port]]
+name = "treq_*"
+modes = ["shift"]
+input_ns = [0.02, 4.01]
+output_ns = [-0.02, 4.17]
+
+[[timing.port]]
+name = "px_*"
+modes = ["shift"]
+input_ns = [0.02, 4.94]
+output_ns = [-0.02, 3.90]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.02, 6.04]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
