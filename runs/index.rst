@@ -1,9 +1,11 @@
 Runs
 ====
 
-Every run of the flow that decided something, with its record. Timing is at
-SS with placement parasitics and ideal clocks; hold is at SS too, since no run
-has reached the clock tree. DRC counts need a routed layout.
+Every run of the flow that decided something, with its record. Runs 1 to 3
+ended at placement: their timing is at SS with placement parasitics and ideal
+clocks, and their hold at SS. Runs 4 and 5 are routed: setup is at SS and hold
+at FF, each from a session of that corner alone, with extracted parasitics and
+propagated clocks. DRC is the router's own count.
 
 ===  ==========  =======  =========  ==============  =========  =========  ========  ===  =========
 run  level       commit   stage      WNS (ps)        TNS (ns)   hold (ps)  overflow  DRC  die (um2)
@@ -14,6 +16,9 @@ run  level       commit   stage      WNS (ps)        TNS (ns)   hold (ps)  overf
 2    skoll_warp  b67e1d9  place      -353.6 / +16.1  -2.04 / 0  n/a        18        n/a  374,040
 3    warp_slice  d1d730b  place      -76.8 / +17.7   -1.39 / 0  +10.3      n/a       n/a  35,200
 3    skoll_warp  d1d730b  place      -248.6 / +27.8  -0.32 / 0  +3.1       143       n/a  375,910
+4    warp_slice  1174188  GDS        +20.9           0          +10.0      5         0    35,200
+5    warp_slice  33aa9e0  GDS        +20.1           0          +5.7       8         0    35,200
+5    skoll_warp  33aa9e0  GDS        +3.5            0          +12.2      245       0    375,879
 ===  ==========  =======  =========  ==============  =========  =========  ========  ===  =========
 
 Placement figures are before and after the placement repair stage, and
@@ -31,3 +36,8 @@ Records
 - ``04-placement-fixes.rst``: run 3, after the RTL and region fixes.
 - ``05-ci.rst``: the landing checks on a clean checkout of a975be2, with the
   bench rate and the mutant survivors.
+- ``06-first-layout.rst``: runs 4 and 5, the first clock trees, routing and
+  GDS, with the clock trunk, the reset path and the RTL changes that the
+  routed top called for.
+- ``07-first-signoff.rst``: the first whole sign-off runs of both levels, the
+  flat timing runs and the scan and reset simulations.

@@ -9,14 +9,15 @@ with an eight-bank tile cache) sit around a spine top level (`skoll_warp`) that
 holds the lens mesh, the fabric read port, the output collectors and the
 register port.
 
-<img src="doc/images/skoll_warp_placed.png" width="120" alt="placed top level: eight slices around the spine with the mesh SRAMs at mid-spine">
+<img src="doc/images/skoll_warp_routed.png" width="120" alt="routed top level: eight slices as abstracts around the routed spine">
 
-The layout is the placed top level, with the slices as their abstracts
-(`make -f tools/pnr.mk picture-skoll_warp PICTURE_PNG=doc/images/skoll_warp_placed.png PICTURE_WIDTH=240`).
+The picture is the routed top level, with the slices as their abstracts
+(`make -f tools/pnr.mk picture-skoll_warp PICTURE_SOURCE=build/skoll_warp/final.def PICTURE_PNG=doc/images/skoll_warp_routed.png PICTURE_WIDTH=240`).
 
-**Status: not signed off.** Both levels are placed at full size on their
-designed floorplans. Clock trees, routing, GDS and the full sign-off run are
-not done yet; `make signoff` stops with an error until they are.
+**Status: not signed off.** Both levels are routed to GDS, the slice's GDS
+merged into the top's, and the RTL is frozen at 618cb7f (`doc/spec.rst`,
+RTL freeze). The first whole sign-off runs of both levels are recorded in
+`runs/07-first-signoff.rst`; what fails stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -24,46 +25,51 @@ Figures are from the commit named in each row; runs are listed in `runs/index.rs
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock at SS (0.63 V, 100 C) | 909 ps | slice +17.7 ps, top +27.8 ps worst slack after placement repair (placement parasitics, ideal clocks, 5% derates, 30 ps uncertainty); -76.8 and -248.6 ps before it | run 3, d1d730b |
-| hold at FF | no violation at FF | not checked: no clock tree yet (SS hold +10.3 and +3.1 ps) | run 3, d1d730b |
-| modes | func and shift, full scan, clock gating | both modes constrained; slice 8 chains of 1,808 to 1,809 flops, top 4 `clk` chains of 1,881 to 1,882 and one `reg_clk` chain of 79 | run 3, d1d730b |
-| starting utilization | 53% in each slice | 52.8% (cells, taps and banks in 132.9 x 264.9 um) | run 3, d1d730b |
-| slice outline | aspect 1.5 to 2, long edge on the spine, pins on that edge | aspect 1.99, all 510 signal pins on the east edge on M4 and M6 | run 3, d1d730b |
-| channels between slices | at most 12 um | 12.0 um | run 3, d1d730b |
-| M6 reservation | a third of the tracks over each slice | six bands of 14.6 um, 33% of the slice height, free of slice metal | run 3, d1d730b |
-| SLVT share | at most 28% of cells | slice 8.3%, top 1.6% (synthesized netlists) | run 3 synthesis, d1d730b |
-| static IR drop | 2.5% per rail (0.8% slice, 1.7% top) | not run | |
-| sustained rate | at least 1.9 pixels a cycle over one band of both eyes | 1.9012 (1.9151 with a 200-cycle fabric) | sign-off bench in the CI run of a975be2 |
-| fill latency | at most 9 cycles | 8, every slice, beats in all four slot phases | latency monitors, d1d730b |
-| output latency | at most 6 cycles | 5, every slice | latency monitors, d1d730b |
-| cells | about 206,000 in all | 340,137 (eight slices of 40,215 and a top of 18,417) | run 3 synthesis, d1d730b |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 18 of 20; survivors listed in `runs/05-ci.rst` | sign-off mutants in the CI run of a975be2 |
-| sign-off | SIGNOFF PASS at both levels | not run: no routed layout | |
-| flat timing, budget revision | all eight contexts, one revision | not run | |
+| clock at SS (0.63 V, 100 C) | 909 ps | slice +20.1 ps, top +3.5 ps worst setup slack (extracted parasitics, propagated clocks, 5% derates, 30 ps uncertainty; the top with the slice's timing views) | run 5, 33aa9e0 |
+| hold at FF | no violation at FF | slice +5.7 ps, top +12.2 ps | run 5, 33aa9e0 |
+| flat timing, eight contexts | every slice port group met in all eight contexts | every slice port group met at SS and FF in func and shift; the top's own paths miss hold by 2.0 ps at FF (one path, in both modes) | flat run 2, 35bf9e6 |
+| budget revision | exactly one, from flat port slack | done once from flat run 1; `doc/budgets.rst` | 9ea66b7 |
+| modes | func and shift, full scan, clock gating | both modes constrained; slice 8 chains of 1,808 to 1,809 flops, top 4 `clk` chains of 1,882 to 1,883 and one `reg_clk` chain of 79; shift through all 69 chains simulated on the routed netlists | run 5, 33aa9e0 |
+| starting utilization | 53% in each slice | 52.8% (cells, taps and banks in 132.894 x 264.870 um) | run 5, 33aa9e0 |
+| slice outline | aspect 1.5 to 2, long edge on the spine, pins on that edge | aspect 1.99, all 510 signal pins on the east edge on M4 and M6 | run 5, 33aa9e0 |
+| channels between slices | at most 12 um | 12.0 um | run 5, 33aa9e0 |
+| M6 reservation | a third of the tracks over each slice | six bands of 14.6 um, 33% of the slice height, free of slice and top metal | run 5, 33aa9e0 |
+| SLVT share | at most 28% of cells | slice 10.9%, top 12.7% (routed layouts) | run 5, 33aa9e0 |
+| static IR drop | 2.5% per rail (0.8% slice, 1.7% top) | slice 0.53% (second whole run); top not judged yet, see `runs/07-first-signoff.rst` | slice sign-off run 2, 33aa9e0 |
+| sustained rate | at least 1.9 pixels a cycle over one band of both eyes | 1.9012 (1.9151 with a 200-cycle fabric) | sign-off bench, 618cb7f |
+| fill latency | at most 9 cycles | 8, every slice, beats in all four slot phases | latency monitors, 618cb7f |
+| output latency | at most 6 cycles | 5, every slice | latency monitors, 618cb7f |
+| cells | about 206,000 in all | 340,220 synthesized (eight slices of 40,215 and a top of 18,500) | synthesis, 618cb7f |
+| mutants | 26 of 30, 14 of 20 in control logic (85% in the slice's own draw) | top passes its bars; slice 25 of 30 (83.3%) in its own draw | top sign-off run 1, 35bf9e6; slice run 2, 33aa9e0 |
+| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF FAIL (mutants, two port buffers, shift port bars); top: all but DRC finished, misses in structure, crossings and power; see `runs/07-first-signoff.rst` | slice 33aa9e0, top 35bf9e6 |
 
 The cell count is far above the plan's estimate: registers are most of it
-(14,469 in each slice and 7,618 in the top), see `runs/01-first-synthesis.rst`.
+(14,469 in each slice and 7,621 in the top), see `runs/01-first-synthesis.rst`.
 `TILE_ENTRIES` stays at the planned 64, the only size that meets both the rate
 goal and the slice's cell bar.
 
 ## Status
 
 Closed: specification, interface specification and review table; protocol
-models; reference model; full RTL of both levels; the top-level bench with the
-sustained-rate figure; latency monitors; constraints by mode; synthesis; both
-levels placed on their floorplans with placed timing met after repair; CI.
+models; reference model; full RTL of both levels, frozen; the top-level bench
+with the sustained-rate figure; latency monitors; constraints by mode; both
+levels synthesized, placed, given clock trees, routed and written to GDS, the
+slice's views written from its routed layout; flat timing in all eight
+contexts and the one budget revision; scan shift and four-state reset
+simulations on the routed netlists; CI with coverage.
 
-Open, in `signoff/pending` with their reasons: clock trees, routing, GDS and
-the slice views from the routed slice; the whole sign-off run of each level;
-flat timing and the budget revision; scan shift and four-state reset
-simulations; static IR; coverage in CI. Known weaknesses: the directory's
-stale-fill state is no longer reachable and leaves branches that no test can
-reach; the bench cannot reach band 12 (vertex credits, cell-row change) or a
-frame end within its time budget; its seven runs take 45 to 51 s together,
-over the 40 s aim; the directed run loads only the first vertex columns, so a
-mutant that slows one eye can fail it for that reason; four mutants survive;
-the rate margin over the goal is about 15 cycles in 24,237; placed timing is
-met only after repair, with little margin left for the clock tree.
+Open, in `signoff/pending` with their reasons and figures: the misses of the
+first whole sign-off runs; the slice's mutant score in its own draw; the
+survivors at the top; the frame-end test. Known weaknesses: the top's setup
+margin at SS is 3.5 ps, and its port paths lose about 80 ps to the 5% derates
+on about 780 ps of clock latency, most of which the slice's insertion delay
+sets; the slice needs about 10,500 hold buffers, mostly on scan hops; twelve
+flops at the top clear asynchronously and are on no scan chain; the
+directory's stale-fill state is no longer reachable and leaves branches that
+no test can reach; the bench cannot reach band 12 (vertex credits, cell-row
+change) or a frame end within its time budget; its seven runs take 57 s under
+sign-off at the top, over the 40 s aim; the rate margin over the goal is about
+15 cycles in 24,237.
 
 ## Layout of the repository
 
@@ -89,9 +95,12 @@ Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off bench of both levels with mutants at the top, slice synthesis and placement, floorplan check, equivalence of the placed slice, top synthesis, early sign-off of both levels |
+| `make ci` | the test command: model tests, sign-off bench of both levels with coverage, and mutants at the top, slice synthesis and placement, floorplan check, equivalence of the placed slice, slice scan shift, four-state reset of the RTL, top synthesis, early sign-off of both levels |
+| `make signoff` | every level rebuilt from the sources to GDS, `signoff run` on the slice and then the top, and the project's own checks on the routed layouts (floorplan and scan targets, scan shift, four-state reset, flat timing, latency monitors) |
 | `make synth` | synthesis of both levels into `build/LEVEL/synth/` |
-| `make place-warp_slice abstract-warp_slice place-skoll_warp` | floorplan to placement of each level, and the slice views the top reads |
+| `make layout-warp_slice layout-skoll_warp` | each level from its netlist to GDS; the slice's LEF and timing views come from its routed layout, and the top reads them |
+| `make flat-timing` | flat timing of the top with all eight slices, at SS and FF in func and shift |
+| `make scan-shift reset-x` | scan shift through every chain and the four-state reset simulation |
 | `make latency` | fill and output latency monitors in every slice |
 | `make sizes` | bench workload and fabric runs at 32 and 128 tile entries |
 | `make model` | Murphi models of the tile protocol and the directory pipeline |
