@@ -10,7 +10,7 @@ LEVELS := warp_slice skoll_warp
 SIGNOFF_CORES ?= 8
 
 .PHONY: all ci test-model model bench sizes latency check-floorplan check-layout equivalence-placed early signoff
-.PHONY: clean-layout layout-warp_slice layout-skoll_warp signoff-warp_slice signoff-skoll_warp
+.PHONY: clean-layout layout-warp_slice layout-skoll_warp signoff-warp_slice signoff-skoll_warp check-nested-pins check-nested-pins-spoiled
 .PHONY: $(addprefix early-,$(LEVELS))
 
 all: synth layout-warp_slice layout-skoll_warp
@@ -70,9 +70,12 @@ model:
 clean-layout: clean-warp_slice clean-skoll_warp
 	rm -rf build/warp_slice/abstract build/warp_slice/final.* build/skoll_warp/final.*
 
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+
 layout-warp_slice:
 	$(MAKE) place-warp_slice
 	$(MAKE) final-warp_slice
+	$(KLAYOUT_PYTHON) flow/scripts/gds_unique_vias.py build/warp_slice/final.gds
 	$(MAKE) abstract-warp_slice
 
 layout-skoll_warp:
@@ -94,3 +97,18 @@ signoff-warp_slice signoff-skoll_warp: signoff-%:
 check-layout:
 	python3 tests/check_floorplan.py --level warp_slice --def build/warp_slice/final.def
 	python3 tests/check_floorplan.py --level skoll_warp --def build/skoll_warp/final.def
+
+# The top's DRC draws no pins for the slices' banks, which have no layout of
+# their own, so the markers of the slice grid's vias onto their supply pins
+# must lie on those pins. The spoiled run moves the markers off them and must fail.
+NESTED_PINS = python3 tests/nested_pin_markers.py --rule M4.W.3 --layer M4 \
+	--top-def build/skoll_warp/final.def --block warp_slice --block-def build/warp_slice/final.def \
+	--macro fakeram_256x128
+
+check-nested-pins:
+	$(NESTED_PINS) --violations build/signoff/skoll_warp/drc/violations.txt
+
+check-nested-pins-spoiled:
+	awk '$$1 == "M4.W.3" { $$3 += 0.2; $$5 += 0.2 } { print }' build/signoff/skoll_warp/drc/violations.txt \
+		> build/signoff/nested_pins_spoiled.txt
+	! $(NESTED_PINS) --violations build/signoff/nested_pins_spoiled.txt

@@ -30,6 +30,8 @@ SIGNOFF_STEPS = [
     ("slice sign-off", ["make", "signoff-warp_slice"]),
     ("top sign-off", ["make", "signoff-skoll_warp"]),
     ("floorplan and scan targets", ["make", "check-layout"]),
+    ("bank pins under the top's markers", ["make", "check-nested-pins"]),
+    ("bank pins, spoiled markers", ["make", "check-nested-pins-spoiled"]),
     ("scan shift", ["make", "scan-shift"]),
     ("four-state reset", ["make", "reset-x"]),
     ("flat timing", ["make", "flat-timing"]),
