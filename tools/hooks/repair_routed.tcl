@@ -5,11 +5,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Every port that switches keeps a buffer of its own. Without this, the
 # repair took the buffers off two of the slice's scan outputs.
 set_opt_config -keep_port_buffers 1
-# The top asks more hold margin than it needs, because this session holds
-# both corners, and its fast-corner hold at the ports read about 20 ps better
-# than in a session of the fast corner alone. Flat timing also reads the top's
-# port hold about 14 ps worse than the top alone, since its mean clock arrival
-# counts the slices' registers too.
+# The top's port budgets count from the register nearest the mean clock
+# arrival, which the constraints pick when they are read, here on the router's
+# estimates. They are read again on extracted wires, as sign-off reads them.
+if {[info exists ::env(ROUTED_SDC_AGAIN)] && $::env(ROUTED_SDC_AGAIN)} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set ::clock_tree_built 1
+    read_sdc $::env(LEVEL_SDC)
+}
+# The top also asks more hold margin than the slice, since flat timing read
+# its port hold worse than the top alone.
 set hold_margin [expr {[info exists ::env(ROUTED_HOLD_MARGIN)] ? $::env(ROUTED_HOLD_MARGIN) : 8}]
 repair_routed_timing -setup_margin 5 -hold_margin $hold_margin -rounds 6 \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
