@@ -7,8 +7,6 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "6_final"}]
 read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
     read_spef $::env(RESULTS_DIR)/$stage.spef
     set parasitics extracted
@@ -16,3 +14,9 @@ if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
     estimate_parasitics -placement
     set parasitics "placement estimate"
 }
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. Reading them after the
+# parasitics picks it as sign-off does.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
