@@ -583,21 +583,25 @@ module skoll_warp_tb;
 
   // TEST: STALLS, SPAN LIMIT AND BORDER
   // Every pixel offset of a block gets one stall of 100 to 1,000 cycles, half of them on each eye, and random
-  // ready follows.
+  // ready follows. An eye's stalls are five blocks apart, so that they step through all four strips.
   // The left eye's mesh puts some blocks of band 0 past the span limit, and the right eye's mesh points past
-  // every edge of the source frame.
+  // the left, right and bottom edges of the source frame, far past the left and right ones. Both do so within
+  // the first 48 block columns of each strip.
+  localparam int STALL_BLOCKS = 192;
+  localparam int STALL_SPACING = 5;
+
   task automatic test_stalls();
     int pixels;
     int first;
     int last;
     int length;
-    pixels = PIXELS_PER_BAND + 16 * 64;
+    pixels = 64 * STALL_BLOCKS;
     for (int stall = 0; stall < stall_total; stall++) begin
       length = stall % 8 == 7 ? 1000 : 100 + 15 * (stall % 8);
       if (stall < stall_total / 2)
-        u_sink_left.add_stall(2 + stall * 9, (stall * 37) % 64, length);
+        u_sink_left.add_stall(2 + stall * STALL_SPACING, (stall * 37) % 64, length);
       else
-        u_sink_right.add_stall(3 + (stall - stall_total / 2) * 9, (stall * 37) % 64, length);
+        u_sink_right.add_stall(3 + (stall - stall_total / 2) * STALL_SPACING, (stall * 37) % 64, length);
     end
     u_sink_left.configure(READY_STALLS, 75, 32'h51ED_2701 ^ 32'(seed));
     u_sink_right.configure(READY_STALLS, 60, 32'h3C6E_F372 ^ 32'(seed));
@@ -609,7 +613,7 @@ module skoll_warp_tb;
     survey_span(0, pixels / 64);
     first = span_first;
     last = span_last;
-    if (first < 0 || last >= BLOCKS_PER_BAND)
+    if (first < 0 || last >= STALL_BLOCKS)
       fail($sformatf("span mesh gives span error blocks %0d to %0d", first, last));
     $display("span errors expected in %0d left blocks from %0d to %0d", span_total, first, last);
     start_frame(0, 1, pixels, pixels);
@@ -1066,7 +1070,7 @@ module skoll_warp_tb;
       random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
     // watchdog at about twice the run's length
     if (!$value$plusargs("cycles=%d", cycle_limit))
-      cycle_limit = name == "stalls" ? 120000 : 80000;
+      cycle_limit = 80000;
     begin
       int latency;
       if (!$value$plusargs("latency=%d", latency))

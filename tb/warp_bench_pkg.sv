@@ -457,17 +457,17 @@ package warp_bench_pkg;
   endfunction
 
   // Blue rises two lines for every output line and starts 24 to 74 lines below red, so its box takes more than
-  // eight tile rows in some blocks of band 0 only.
+  // eight tile rows in some blocks of band 0 only, in the first cells of all four strips.
   function automatic real span_offset(int column);
     real offset;
     offset = 24.0;
-    if (column == 2 || column == 3)
+    if (column == 1 || column == 2 || column == 16)
       offset = 70.0;
-    if (column == 12)
+    if (column == 8)
       offset = 66.0;
-    if (column == 13)
+    if (column == 9)
       offset = 62.0;
-    if (column == 27)
+    if (column == 24)
       offset = 74.0;
     return offset;
   endfunction
@@ -475,7 +475,7 @@ package warp_bench_pkg;
   function automatic void mesh_vertex(int eye, int kind, int row, int column, ref real pixels [6]);
     real x = 96.0 * column;
     real y = 96.0 * row;
-    real edge_x = column == 0 ? -8100.0 : column == 30 ? 8150.0 : 1440.0 + 1.25 * (x - 1440.0);
+    real edge_x = column == 0 ? -8100.0 : (column == 26 || column == 30) ? 8150.0 : 1.3 * x - 150.0;
     real edge_y = 2885.3 - 1.02 * y;
     real staged_x = eye == 0 ? 1000.3 : 1700.8;
     real blue_y = span_offset(column) - 2.0 * y;
