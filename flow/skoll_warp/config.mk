@@ -90,6 +90,14 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
                     FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 
 # ROUTING
-export PRE_FINAL_REPORT_TCL = flow/scripts/top_final_rc.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# HOLD ECO
+# A last hold repair on the routed top, on exact parasitics, in the final
+# step ahead of its reports (flow/scripts/top_hold_eco.tcl). The margin covers
+# the 8.7 ps by which flat timing read the fabric inputs' hold worse than the
+# top alone. At 20 ps the repair ran into setup and ended worse.
+export PRE_FINAL_REPORT_TCL = flow/scripts/top_final.tcl
+export ECO_HOLD_MARGIN      = 12
+export ECO_SETUP_MARGIN     = 5

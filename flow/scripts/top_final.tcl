@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] top_final_rc.tcl]
+source [file join [file dirname [info script]] top_hold_eco.tcl]
