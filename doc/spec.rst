@@ -556,7 +556,8 @@ Power. The slice has M1 and M2 rails and M5 and M6 straps, and its supply pins
 are its M6 straps. The M5 straps are 0.216 um wide, nearly twice the width of the first
 grid, because a cell in the middle of a reserved band draws its current over
 7.3 um of M5 and the first routed slice dropped 0.91% there. The top has M7 straps and an M8 and M9 mesh, fed from a bump
-array with each rail's bumps 50 um apart. Estimated power is about 35 mW a slice
+array with each rail's bumps 50 um apart. The mesh straps are 1.6 um wide, every 10 um on M8 and every 12.5 um on
+M9. At twice those pitches the north end of the spine, beyond the last row of VSS bumps, dropped 1.72%. Estimated power is about 35 mW a slice
 and 300 mW in all. The 2.5% static drop of each rail is shared out as 0.8%
 inside the slice and 1.7% at the top, since the two drops add.
 

@@ -3,7 +3,7 @@ Runs
 
 Every run of the flow that decided something, with its record. Runs 1 to 3
 ended at placement: their timing is at SS with placement parasitics and ideal
-clocks, and their hold at SS. Runs 4 and 5 are routed: setup is at SS and hold
+clocks, and their hold at SS. Runs 4 to 8 are routed: setup is at SS and hold
 at FF, each from a session of that corner alone, with extracted parasitics and
 propagated clocks. DRC is the router's own count.
 
@@ -19,6 +19,10 @@ run  level       commit   stage      WNS (ps)        TNS (ns)   hold (ps)  overf
 4    warp_slice  1174188  GDS        +20.9           0          +10.0      5         0    35,200
 5    warp_slice  33aa9e0  GDS        +20.1           0          +5.7       8         0    35,200
 5    skoll_warp  33aa9e0  GDS        +3.5            0          +12.2      245       0    375,879
+6    warp_slice  ae23e23  GDS        +14.9           0          +8.6       4         0    35,200
+6    skoll_warp  ae23e23  GDS        -4.1            n/a        +16.0      n/a       0    375,879
+7    skoll_warp  c9cbe4d  GDS        +14.9           0          +1.9       142       0    375,879
+8    skoll_warp  8461f48  GDS        +11.1           0          +14.1      115       0    375,879
 ===  ==========  =======  =========  ==============  =========  =========  ========  ===  =========
 
 Placement figures are before and after the placement repair stage, and
@@ -41,3 +45,7 @@ Records
   routed top called for.
 - ``07-first-signoff.rst``: the first whole sign-off runs of both levels, the
   flat timing runs and the scan and reset simulations.
+- ``08-second-signoff.rst``: the DRC of the first top run and its two causes,
+  runs 6 to 8 (the top's grid and hold ECO), the report sessions' reading
+  order, and the slice's third and the top's second and third whole sign-off
+  runs, the first with ``--record`` (``runs/signoff.csv``).
