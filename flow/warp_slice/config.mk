@@ -83,3 +83,6 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# FINAL
+export PRE_FINAL_REPORT_TCL = flow/scripts/route_drc_eco.tcl
