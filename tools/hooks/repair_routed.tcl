@@ -14,8 +14,10 @@ if {[info exists ::env(ROUTED_SDC_AGAIN)] && $::env(ROUTED_SDC_AGAIN)} {
     set ::clock_tree_built 1
     read_sdc $::env(LEVEL_SDC)
 }
-# The top also asks more hold margin than the slice, since flat timing read
-# its port hold worse than the top alone.
+# The top asks a little more hold margin than the slice, since flat timing
+# read its port hold worse than the top alone. At 30 ps the round put hold
+# buffers on 8,700 endpoints, lost setup and was undone, so the margin stays
+# near what the final hold ECO asks on exact parasitics.
 set hold_margin [expr {[info exists ::env(ROUTED_HOLD_MARGIN)] ? $::env(ROUTED_HOLD_MARGIN) : 8}]
 repair_routed_timing -setup_margin 5 -hold_margin $hold_margin -rounds 6 \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
