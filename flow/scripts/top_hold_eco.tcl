@@ -1,8 +1,9 @@
-# HOLD ECO ON THE ROUTED TOP
+# TIMING ECO ON THE ROUTED TOP
 # The routed repair prices most nets quickly, and left the fabric inputs'
-# hold at FF about 20 ps short of what exact extraction reads. Hold is
-# repaired once more here on exact parasitics, with the constraints read after
-# them, and only the new and moved cells' nets are routed again.
+# hold at FF about 20 ps short of what exact extraction reads, and their setup
+# at SS up to 8 ps short. Setup and then hold are repaired once more here on
+# exact parasitics, with the constraints read after them, and only the new and
+# moved cells' nets are routed again.
 proc eco_extract {name} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/$name.spef
@@ -35,6 +36,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 remove_fillers
 global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 1
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
     -max_buffer_percent 1
 detailed_placement

@@ -70,8 +70,9 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/scripts/dont_use.tcl
 
 # CLOCK TREE
 # The trunk script builds the trunk and its taps and lists the nets that get
-# a tree. Timing repair runs in POST_CTS_TCL, after the constraints are read
-# again with the tree built.
+# a tree. In POST_CTS_TCL, early taps get repeaters until every row's mean
+# arrival is within the tolerance (ps) of the latest, and timing repair runs
+# after the constraints are read again with the tree built.
 export LEVEL_SDC              = constraints/skoll_warp.sdc
 export TOP_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_L
 export TOP_TRUNK_STEP         = 200
@@ -79,7 +80,9 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 export CTS_TREE_OPTIONS      ?=
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = flow/scripts/top_trunk.tcl
-export POST_CTS_TCL           = flow/scripts/cts_repair.tcl
+export POST_CTS_TCL           = flow/scripts/top_cts.tcl
+export TOP_TAP_TOLERANCE      = 8
+export TOP_TAP_MAX_REPEATERS  = 6
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 15
 
