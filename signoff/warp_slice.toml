@@ -119,3 +119,10 @@ reason = "the entry port is 7 bits wide for 128 tile entries; at the built size 
 what = "unread_input"
 names = ["slice_id[2]"]
 reason = "a slice works alike for both eyes, since the spine gives each eye its own vertex bus and tags its requests; the eye bit stays on the port so that one master serves all eight"
+
+# The slice alone from frame start through band 37, so that both passes reach mesh cell row 3
+[[extra_bench]]
+top = "warp_slice_tb"
+files = ["tb/warp_bench_pkg.sv", "tb/warp_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=lens +strip=0 +seed=1", "+test=alias +strip=3 +latency=150 +seed=2"]
