@@ -16,15 +16,15 @@ skoll_warp,timed_endpoints,39277
 skoll_warp,wire_length_um,1.53985e+06
 warp_slice,bench_pixels_per_cycle,1.9012
 warp_slice,bench_pixels_per_cycle_latency200,1.9151
-warp_slice,cell_area_um2,10397.5
+warp_slice,cell_area_um2,10592.7
 warp_slice,core_area_um2,35199.6
 warp_slice,die_area_um2,35199.6
 warp_slice,excepted_endpoints,0
 warp_slice,exceptions,2
-warp_slice,hold_slack_ns,0.008729
+warp_slice,hold_slack_ns,0.01315
 warp_slice,period_ns,0.909
-warp_slice,power_mw,50.9662
-warp_slice,setup_slack_ns,0.024824
-warp_slice,synth_cells,40215
+warp_slice,power_mw,50.5602
+warp_slice,setup_slack_ns,0.024448
+warp_slice,synth_cells,40734
 warp_slice,timed_endpoints,60506
-warp_slice,wire_length_um,442507
+warp_slice,wire_length_um,434789
