@@ -431,8 +431,12 @@ level with the row's slice ``clk`` pins. Each tap feeds both slice ``clk`` pins
 of its row and the spine registers nearest that row, balanced to the slice pin
 plus the slice's insertion delay from its timing view. The trees behind the
 spine's clock gates are built first, so that the taps' trees balance the gated
-registers against the rest. Each slice builds its own tree from its ``clk``
-pin.
+registers against the rest. The tree builder balances each tap's registers
+but not the taps against each other, so after the trees are built a tap whose
+mean register arrival is more than 8 ps ahead of the latest tap gets repeaters
+in front of it, one at a time. This keeps the port registers of rows 0 and 3
+near the mean arrival that the port budgets count from. Each slice builds its
+own tree from its ``clk`` pin.
 
 Resets
 ------

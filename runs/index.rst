@@ -23,6 +23,8 @@ run  level       commit   stage      WNS (ps)        TNS (ns)   hold (ps)  overf
 6    skoll_warp  ae23e23  GDS        -4.1            n/a        +16.0      n/a       0    375,879
 7    skoll_warp  c9cbe4d  GDS        +14.9           0          +1.9       142       0    375,879
 8    skoll_warp  8461f48  GDS        +11.1           0          +14.1      115       0    375,879
+9    warp_slice  4803a6e  GDS        +7.1            0          +13.3      7         0    35,200
+9    skoll_warp  8ab5192  GDS        +4.2            0          +3.4       140       0    375,879
 ===  ==========  =======  =========  ==============  =========  =========  ========  ===  =========
 
 Placement figures are before and after the placement repair stage, and
@@ -49,3 +51,6 @@ Records
   runs 6 to 8 (the top's grid and hold ECO), the report sessions' reading
   order, and the slice's third and the top's second and third whole sign-off
   runs, the first with ``--record`` (``runs/signoff.csv``).
+- ``09-slice-pass.rst``: run 9, the rebuild on an empty build folder, the
+  slice's router marker, the top's tap balance and final setup repair, the
+  slice bench through band 37, and the slice's first SIGNOFF PASS.

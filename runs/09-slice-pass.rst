@@ -1,0 +1,152 @@
+Rebuild, tap balance and the slice's first pass
+================================================
+
+The build folder was empty at the start of this round, so ``make all``
+rebuilt both levels from 47de44d (layout run 9). The results were not those
+of runs 6 and 8. The slice ended detailed routing with one router marker,
+and the top, once rebuilt on the corrected slice, missed setup at SS by
+16.9 ps. We mended both in the flow, added a slice bench for the one mutant
+that no top-level run reaches, and ran the slice's whole sign-off, which
+passed.
+
+Slice router marker
+-------------------
+
+The rebuilt slice left one V5 cut spacing marker after the routed repair::
+
+    Violations left: 1 Cut Spacing on V5.
+      1 at ( 54.05 49.50 ) - ( 54.07 49.54 ): more nets than tracks
+
+It is a same-net jog of ``net18718``, a slew buffer's net to two fill
+registers 40 um apart, between two M6 tracks 64 nm apart, with two stacked
+V5 cuts. Routing that net again alone only moved the jog to x = 48.34. The
+slice's final step (``flow/scripts/route_drc_eco.tcl``) now takes every net
+named in the router's report, and every net with a shape within 1 um of a
+marker, off its wires and routes them again on their guides. On run 9 that
+was 4 nets, and the router ended with 0 markers.
+
+Top setup and the tap balance
+-----------------------------
+
+With the new slice views the top's final report read -16.9 ps of setup at
+SS (TNS -0.40 ns), all on the fabric inputs::
+
+    fab_rsp_data[0] -> u_fill_router.fill_data[0]      -16.9 ps
+      input external delay counted from 736.7 ps (u_fill_pipe_row2...data_q[127])
+      capture clock at the port register               634.0 ps (early, derated)
+
+The budgets count from the register nearest the mean clock arrival. The
+rows' trees came out up to 57 ps apart, with row 1 the latest::
+
+    row            registers      min     mean      max    slice_l    slice_r     skew
+    clk_tap_row0     2604    717.5    726.1    733.8      735.8      736.3     18.8
+    clk_tap_row1     1841    767.8    782.8    794.4      743.0      746.6     51.5
+    clk_tap_row2     1017    728.4    734.1    755.7      723.6      724.9     32.1
+    clk_tap_row3     2082    698.0    712.0    725.5      721.0      724.4     27.5
+
+so the fabric port registers of row 0 sat 13 ps ahead of the mean. The tree
+builder balances the registers under each tap but not one tap against
+another. Row 1 is late as a whole, gated or not: its first tree level is a
+single BUFx4 over 1,839 registers and the two mesh SRAMs.
+
+Three changes followed, each checked on a copy of the top's layout before it
+went into the flow:
+
+- ``flow/scripts/top_tap_balance.tcl``, after the tree step: each tap whose
+  mean register arrival is more than 8 ps ahead of the latest gets repeaters
+  (``BUFx16f``) in front of it, one at a time. Run 9 took 2, 0, 2 and 2.
+  The placement estimates put the rows within 9 ps; after routing and
+  extraction rows 0 and 3 still read about 25 ps ahead of rows 1 and 2, so
+  the estimates at the tree step leave that much unbalanced.
+- The routed repair asked 30 ps of hold. That put hold buffers on 8,687
+  endpoints, lost setup (-7.9 ps) and was undone, so the top reached its
+  final step with no routed repair at all. It now asks 12 ps, and its round
+  is kept (setup +5.8 ps and hold +12.2 ps on its own parasitics).
+- The final ECO on exact parasitics (``flow/scripts/top_hold_eco.tcl``) now
+  repairs setup ahead of hold. It took setup from -1.9 ps to +3.9 ps.
+
+A trial that gave the tree step estimates from the extraction rules balanced
+the rows on other figures, but the repair after the tree then worked on the
+same estimates and the routed top missed setup by 114 ps. It was not kept.
+
+==========================  ===================  ===================
+top, flow's own reports     before (run 9 first)  after (run 9)
+==========================  ===================  ===================
+setup at SS                 -16.9 ps             +4.2 ps
+TNS at SS                   -0.40 ns             0
+hold at FF                  +20.0 ps             +3.4 ps
+row means at SS (ps)        726, 783, 734, 712   757, 780, 780, 752
+router markers              0                    0
+==========================  ===================  ===================
+
+The hold figure at FF is a func-mode path to ``scan_out[66]``; the fabric
+inputs' hold is +12.1 ps.
+
+Slice bench
+-----------
+
+The slice's mutant score was 25 of 30 against 26 in its last three runs.
+One survivor, ``slot_bottom + 2'd1`` with bit 0 stuck at 0 in the corner
+walk, shows first when mesh cell row 3 starts, in band 36, about 829,000
+cycles after frame start, and the top-level runs stop within the first bands.
+``tb/warp_slice_tb.sv``
+plays the spine for one slice (vertex rows with credits, fills in request
+order with a short fabric latency, grants and stops) and checks every tile
+request and every pixel of bands 0 to 37 against the bench package's
+reference. It is an extra bench of the slice's sign-off configuration, with
+two runs of about 7 s each (left eye with the lens mesh, and right eye strip 3
+with a 1.1x aliasing mesh). On a copy of the RTL with the mutant in place
+both runs fail in band 36::
+
+    BENCH FAIL [lens] at 754360.011 ns: request 4869: tile (11, 49) entry 11 block 11,
+      expected tile (8, 52) entry 32 block 8 (band 36 column 0)
+
+It also caught control mutant 97 (the reset value of the directory's box
+number) through the ``treq_block`` check. The other four survivors change no
+slice port under inputs the specification allows, as listed before. Note that
+sign-off counts an extra bench for the mutant and coverage bars but not at a
+release: by the top-level bench alone the slice's score stays at 25 of 30
+(83.3%).
+
+Slice whole run 4
+-----------------
+
+On the slice of run 9, at 176f830, from 04:03 to 04:29::
+
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 76 of the die's 378 windows; --seed draws others
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+            note: all: 83.3% by the design's own bench alone, which is what binds at a release
+    SIGNOFF PASS warp_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+=====================  ======================  ======================
+slice                  whole run 3 (run 6)     whole run 4 (run 9)
+=====================  ======================  ======================
+verdict                SIGNOFF OPEN            SIGNOFF PASS
+setup at SS            +24.8 ps                +24.4 ps
+hold                   +8.7 ps                 +13.2 ps
+drop VDD / VSS         0.69% / 0.55%           0.55% / 0.47%
+power                  50.97 mW                50.56 mW
+mutants                25 of 30, 19 of 20      26 of 30, 20 of 20
+lines / branches       99.4% / 98.8%           100% / 99.5%
+synthesized cells      40,215                  40,734
+=====================  ======================  ======================
+
+Coverage by the top-level bench alone is 99.4% of lines and 98.8% of
+branches. The synthesized cell count differs from run 6 with the same RTL and
+scripts. We have not found why; the layout, its checks and the sign-off all
+come from the new netlist.
+
+Own checks on run 9
+-------------------
+
+- ``make check-layout``: both levels pass (slice utilization 52.8%, aspect
+  1.99, SLVT 10.9% of cells; top SLVT 12.5%).
+- ``make scan-shift``: 69 of 69 chains, 123,361 flops.
+- ``make reset-x``: 7 of 7 control outputs known after reset, on the netlist.
+- Flat run 5 (``make flat-timing``, the flow's SPEF files): every slice port
+  group met in all eight contexts at SS and FF in func and shift; the worst
+  figures are the slice's own setup at +7.1 ps (SS) and the top's own hold at
+  +6.4 ps (FF).
