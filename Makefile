@@ -9,7 +9,7 @@ include tests/netsim.mk
 LEVELS := warp_slice skoll_warp
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci test-model model bench sizes latency check-floorplan check-layout equivalence-placed early signoff
+.PHONY: all ci test-model model bench sizes latency frame-end frame-end-spoiled check-floorplan check-layout equivalence-placed early signoff
 .PHONY: clean-layout layout-warp_slice layout-skoll_warp signoff-warp_slice signoff-skoll_warp check-nested-pins check-nested-pins-spoiled
 .PHONY: $(addprefix early-,$(LEVELS))
 
@@ -59,6 +59,17 @@ sizes:
 
 latency:
 	python3 tests/latency.py
+
+# Two whole frames with no reset between them, 30 to 40 minutes. The spoiled run expects a wrong
+# FRAME_COUNT after the first frame (count) or the second frame on buffers that were never written to
+# the base registers (base), and must fail.
+FRAME_END_SPOIL ?= count
+
+frame-end:
+	python3 tests/frame_end.py
+
+frame-end-spoiled:
+	! python3 tests/frame_end.py --plusarg +spoil=$(FRAME_END_SPOIL)
 
 # PROTOCOL MODELS (outside CI)
 model:

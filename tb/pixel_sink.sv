@@ -40,6 +40,10 @@ module pixel_sink #(
   int watch_pixel = -1;
   real watch_time = 0.0;
 
+  // VALUE CHECKS, BY BAND
+  bit value_band [360] = '{default: 1'b1};
+  longint values_checked = 0;
+
   // EXPECTED BLOCK
   int block_index = -1;
   int block_strip = 0;
@@ -109,10 +113,13 @@ module pixel_sink #(
     if (int'(block_x) != COLUMNS * block_strip + block_column || int'(block_y) != block_band)
       fail($sformatf("eye %0d pixel %0d: block (%0d, %0d), expected block (%0d, %0d) of strip %0d",
                      EYE, received, block_x, block_y, COLUMNS * block_strip + block_column, block_band, block_strip));
-    expected = block_black ? 32'h0 : expected_pixel(EYE, x, y);
-    if (data !== expected)
-      fail($sformatf("eye %0d pixel %0d at (%0d, %0d), block (%0d, %0d) offset %0d%0s: %h, expected %h",
-                     EYE, received, x, y, block_x, block_y, offset, block_black ? " (span error)" : "", data, expected));
+    if (value_band[block_band]) begin
+      expected = block_black ? 32'h0 : expected_pixel(EYE, x, y);
+      if (data !== expected)
+        fail($sformatf("eye %0d pixel %0d at (%0d, %0d), block (%0d, %0d) offset %0d%0s: %h, expected %h",
+                       EYE, received, x, y, block_x, block_y, offset, block_black ? " (span error)" : "", data, expected));
+      values_checked++;
+    end
     if (received == watch_pixel)
       watch_time = $realtime;
     received++;

@@ -1058,6 +1058,184 @@ module skoll_warp_tb;
              unread_x, unread_y, u_fabric.slow_done_time[0], u_sink_right.watch_time, walk_checked[0], walk_checked[1]);
   endtask
 
+  // TEST: FRAME END
+  // Two whole frames with no reset between them. The second starts on its own, on bases written during the
+  // first, and ends after ENABLE is cleared in it. The mesh folds back at vertex row 15, so that the last band
+  // of a frame reads the source tiles that the first band of the next frame reads, and a tile that outlived
+  // its frame would be hit there instead of fetched.
+  localparam int FRAME_BANDS = 360;
+  localparam int FRAME_PIXELS = FRAME_BANDS * PIXELS_PER_BAND;
+  localparam int FRAME_BLOCKS = FRAME_BANDS * BLOCKS_PER_BAND;
+  localparam int CELL_BANDS = CELL / 8;
+  localparam logic [31:0] STATUS_FIELDS = 32'hFFFF_0303;
+  localparam int BASE_BAND = 20;          // band of the first frame in which the next bases are written
+  localparam int DISABLE_BAND = 40;       // band of the second frame in which ENABLE is cleared
+  localparam int POLL_BANDS = 24;
+  localparam int END_POLL_PIXELS = 1024;
+  localparam int END_MARGIN = 32;         // clk cycles from the last pixel to a read that must see the frame end
+  localparam int QUIET_CYCLES = 5000;
+
+  bit chain_frames = 1'b0;
+  int frames_done = 0;
+  int next_image [2] = '{0, 1};
+  real frame_end_time [3] = '{0.0, 0.0, 0.0};
+  longint frame_values [3] = '{0, 0, 0};
+  longint frame_pixels [3] = '{0, 0, 0};
+  string spoil = "";
+
+  // Each frame's last pixel on both ports moves the models to the next frame at once, since the next frame
+  // may request tiles a few tens of cycles after it.
+  always @(negedge clk) begin
+    if (chain_frames && u_sink_left.received >= FRAME_PIXELS && u_sink_right.received >= FRAME_PIXELS) begin
+      frames_done++;
+      frame_end_time[frames_done] = u_sink_left.watch_time > u_sink_right.watch_time ? u_sink_left.watch_time
+                                                                                     : u_sink_right.watch_time;
+      frame_values[frames_done] = u_sink_left.values_checked + u_sink_right.values_checked;
+      frame_pixels[frames_done] = longint'(u_sink_left.received) + longint'(u_sink_right.received);
+      if (frames_done == 1) begin
+        frame_image = next_image;
+        u_sink_left.restart();
+        u_sink_right.restart();
+        walk_restart();
+      end else begin
+        frame_running = 1'b0;
+        chain_frames = 1'b0;
+      end
+    end
+  end
+
+  function automatic void build_fold(int eye);
+    build_mesh(eye, MESH_LENS);
+    for (int row = (mesh_used + 1) / 2; row < mesh_used; row++)
+      for (int column = 0; column < mesh_size; column++)
+        for (int coordinate = 0; coordinate < coordinate_count; coordinate++)
+          mesh[eye][row][column][coordinate] = mesh[eye][mesh_used - 1 - row][column][coordinate];
+  endfunction
+
+  // Values are checked in the first three and last two bands and on both sides of every cell row boundary.
+  function automatic void choose_value_bands();
+    for (int band = 0; band < FRAME_BANDS; band++) begin
+      bit chosen = band < 3 || band >= FRAME_BANDS - 2 || band % CELL_BANDS == 0 || band % CELL_BANDS == CELL_BANDS - 1;
+      u_sink_left.value_band[band] = chosen;
+      u_sink_right.value_band[band] = chosen;
+    end
+  endfunction
+
+  function automatic logic [31:0] status_value(bit busy, int count);
+    return {16'(count), 15'h0, busy};
+  endfunction
+
+  task automatic expect_running(int frame);
+    csr_expect(REG_STATUS, status_value(1'b1, frame - 1), STATUS_FIELDS);
+  endtask
+
+  // Polled every 64 cycles, which is fine enough for a band of 23,040.
+  task automatic wait_band(int band);
+    while (u_sink_left.received < band * PIXELS_PER_BAND || u_sink_right.received < band * PIXELS_PER_BAND)
+      repeat (64) @(posedge clk);
+  endtask
+
+  // A read acknowledged before the last pixel went out must find the frame running, and a read requested
+  // END_MARGIN cycles after it must find the count moved on. A read in between may find either.
+  task automatic poll_frame_end(int frame);
+    logic [31:0] running;
+    logic [31:0] ended;
+    logic [31:0] data;
+    real requested;
+    int polls;
+    running = status_value(1'b1, frame - 1);
+    ended = status_value(frame == 1, spoil == "count" ? frame + 1 : frame);
+    polls = 0;
+    while (frames_done < frame && (u_sink_left.received < FRAME_PIXELS - END_POLL_PIXELS ||
+                                   u_sink_right.received < FRAME_PIXELS - END_POLL_PIXELS))
+      repeat (64) @(posedge clk);
+    forever begin
+      requested = $realtime;
+      csr_read_word(REG_STATUS, data);
+      data &= STATUS_FIELDS;
+      polls++;
+      if (frames_done < frame || agent_ack_time < frame_end_time[frame]) begin
+        if (data !== running)
+          fail($sformatf("frame %0d: STATUS %h before its last pixel, expected %h", frame, data, running));
+      end else if (requested > frame_end_time[frame] + END_MARGIN * period_ns) begin
+        if (data !== ended)
+          fail($sformatf("frame %0d: STATUS %h %0d cycles after its last pixel, expected %h", frame, data,
+                         $rtoi((requested - frame_end_time[frame]) / period_ns), ended));
+        break;
+      end else if (data !== running && data !== ended) begin
+        fail($sformatf("frame %0d: STATUS %h at its last pixel, expected %h or %h", frame, data, running, ended));
+      end
+    end
+    $display("frame %0d: last pixel at cycle %0d, STATUS read %0d times around it, then %h", frame,
+             $rtoi(frame_end_time[frame] / period_ns), polls, data);
+  endtask
+
+  // The frame's register writes at their bands, then STATUS every few bands.
+  task automatic watch_frame(int frame);
+    if (frame == 1) begin
+      wait_band(BASE_BAND);
+      write_bases(2, 3);
+      csr_expect(REG_BASE_L_LO, image_base[2][31:0]);
+      csr_expect(REG_BASE_L_HI, 32'(image_base[2][39:32]));
+      csr_expect(REG_BASE_R_LO, image_base[3][31:0]);
+      csr_expect(REG_BASE_R_HI, 32'(image_base[3][39:32]));
+      $display("frame 1: bases of buffers 2 and 3 written in band %0d", BASE_BAND);
+    end else begin
+      wait_band(DISABLE_BAND);
+      csr_write_word(REG_CTRL, 32'h0);
+      csr_expect(REG_CTRL, 32'h0);
+      $display("frame 2: ENABLE cleared in band %0d", DISABLE_BAND);
+    end
+    for (int band = POLL_BANDS; band < FRAME_BANDS; band += POLL_BANDS) begin
+      wait_band(band);
+      expect_running(frame);
+      if (band % 48 == 0)
+        $display("frame %0d: band %0d at cycle %0d", frame, band, cycle);
+    end
+    poll_frame_end(frame);
+  endtask
+
+  task automatic test_frame_end();
+    longint frame_cycles [3];
+    if (!$value$plusargs("cycles=%d", cycle_limit))
+      cycle_limit = 40_000_000;
+    void'($value$plusargs("spoil=%s", spoil));
+    start_bench(64, 6);
+    for (int eye = 0; eye < eye_count; eye++) begin
+      build_fold(eye);
+      load_mesh(eye, 0, mesh_used - 1);
+      survey_span(eye, FRAME_BLOCKS);
+      if (span_total != 0)
+        fail($sformatf("fold mesh of eye %0d gives %0d span error blocks", eye, span_total));
+    end
+    wait_drain();
+    csr_expect(REG_STATUS, status_value(1'b0, 0), STATUS_FIELDS);
+    $display("cycle %0d: both meshes loaded, rows 0 to %0d", cycle, mesh_used - 1);
+
+    // A spoiled run expects what the design must not do, so it must fail.
+    next_image = spoil == "base" ? '{4, 5} : '{2, 3};
+    choose_value_bands();
+    u_sink_left.watch_pixel = FRAME_PIXELS - 1;
+    u_sink_right.watch_pixel = FRAME_PIXELS - 1;
+    chain_frames = 1'b1;
+    start_frame(0, 1, FRAME_PIXELS, FRAME_PIXELS);
+    expect_running(1);
+    watch_frame(1);
+    watch_frame(2);
+
+    // nothing more after the second frame
+    repeat (QUIET_CYCLES) @(posedge clk);
+    csr_expect(REG_STATUS, status_value(1'b0, 2), STATUS_FIELDS);
+    csr_expect(REG_CTRL, 32'h0);
+
+    frame_cycles[1] = longint'($rtoi((frame_end_time[1] - frame_start_time) / period_ns + 0.5));
+    frame_cycles[2] = longint'($rtoi((frame_end_time[2] - frame_end_time[1]) / period_ns + 0.5));
+    for (int frame = 1; frame <= 2; frame++)
+      $display("FRAME_END frame %0d cycles %0d pixels %0d values %0d", frame, frame_cycles[frame], frame_pixels[frame],
+               frame_values[frame] - frame_values[frame - 1]);
+    $display("no frame and no tile request for %0d cycles after the second frame", QUIET_CYCLES);
+  endtask
+
   // MAIN
   initial begin
     string name;
@@ -1086,6 +1264,7 @@ module skoll_warp_tb;
       "resets": test_resets();
       "traffic_resets": test_traffic_resets();
       "directed": test_directed();
+      "frame_end": test_frame_end();
       default: fail($sformatf("no test named %s", name));
     endcase
     u_fabric.report();

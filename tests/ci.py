@@ -36,6 +36,7 @@ SIGNOFF_STEPS = [
     ("four-state reset", ["make", "reset-x"]),
     ("flat timing", ["make", "flat-timing"]),
     ("latency monitors", ["make", "latency"]),
+    ("two frames without a reset", ["make", "frame-end"]),
 ]
 
 
