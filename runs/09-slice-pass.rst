@@ -150,3 +150,64 @@ Own checks on run 9
   group met in all eight contexts at SS and FF in func and shift; the worst
   figures are the slice's own setup at +7.1 ps (SS) and the top's own hold at
   +6.4 ps (FF).
+
+Top whole runs 4 and 5
+----------------------
+
+The corrected command (1.6d) was to be tried again on the ``tool:`` row for
+``M4.W.3``. A DRC-only run of the top found no ``M4.W.3`` marker in its first
+89 windows, 36 of them over the slices, so we took the row off and started
+whole run 4 at 5d8c6ce. That sample was not fair: the deck ran on all 770
+windows and found the same markers as before::
+
+    FAIL  drc          3 of 4 items passed, 3584 s
+            fail rule/M4.W.3: 9590 of 'M4 vertical width may not be an even integer
+            multiple of its minimum width' at (49.01, 244.66) in skoll_warp ...
+    SIGNOFF FAIL skoll_warp (not signed off): 28 passed; failed: drc
+
+``make check-nested-pins`` puts every one of them on the M4 supply pins of the
+``fakeram_256x128`` banks in the eight slice placements, and its spoiled run
+fails::
+
+    M4.W.3: 9590 markers, 9590 on M4 pins of fakeram_256x128 in 8 warp_slice placements, 0 elsewhere
+    PASS
+
+The row went back on the pending list (90dcdbe) and whole run 5 repeated the
+top on the same layout, from 05:46 to 06:35::
+
+    OPEN  drc          3 of 4 items passed, 2881 s
+            fail rule/M4.W.3: 9590 of 'M4 vertical width may not be an even integer
+            multiple of its minimum width' ... [open: ...]
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN skoll_warp (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+Runs 4 and 5 gave the same figures:
+
+=====================  ======================  ======================
+top                    whole run 3 (run 8)     whole runs 4, 5 (run 9)
+=====================  ======================  ======================
+setup at SS            +9.9 ps                 +4.8 ps
+hold at FF             +12.4 ps                +8.3 ps
+port register skew     n/a                     17.5 ps (limit 45.5)
+drop VDD / VSS         1.10% / 1.35%           1.10% / 1.36%
+power                  442.8 mW                438.4 mW
+mutants                28 of 30, 18 of 20      28 of 30, 18 of 20
+lines / branches       n/a                     99.3% / 98.8%
+levels                 open (slice open)       pass
+DRC                    M4.W.3 (tool row)       M4.W.3, 9,590 (tool row)
+cell area              8,114 um2               7,067 um2
+=====================  ======================  ======================
+
+The worst setup path is ``fab_rsp_valid`` to the request arbiter's tag
+registers, the path that the final ECO repaired; the worst hold at FF is
+``fab_req_ready`` to ``u_req_arb.fab_req_valid`` at +8.3 ps. The top's cells
+take 13% less area than on run 8, since the routed repair no longer strings
+hold buffers for a 30 ps margin.
+
+Not run this round: ``make signoff`` as one command. Its steps were run one
+by one on run 9 (``make all``, both whole sign-off runs, ``make check-layout``,
+``make check-nested-pins`` and its spoiled run, ``make scan-shift``,
+``make reset-x``, ``make flat-timing``, ``make latency``). The passing
+frame-end run (40.1 minutes, 2 x 8.34 million cycles) and its two spoiled runs
+were made on the working files before the bench was committed at 68a7e8b, and
+have not been repeated on the committed files.
