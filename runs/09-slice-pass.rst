@@ -207,7 +207,16 @@ hold buffers for a 30 ps margin.
 Not run this round: ``make signoff`` as one command. Its steps were run one
 by one on run 9 (``make all``, both whole sign-off runs, ``make check-layout``,
 ``make check-nested-pins`` and its spoiled run, ``make scan-shift``,
-``make reset-x``, ``make flat-timing``, ``make latency``). The passing
-frame-end run (40.1 minutes, 2 x 8.34 million cycles) and its two spoiled runs
-were made on the working files before the bench was committed at 68a7e8b, and
-have not been repeated on the committed files.
+``make reset-x``, ``make flat-timing``, ``make latency``, and
+``make frame-end`` at 7a93547). The frame-end run passed in 37.2 minutes::
+
+    frame 1: 8341794 cycles, 16588800 pixels in order, 2903040 values checked
+    frame 2: 8341764 cycles, 16588800 pixels in order, 2903040 values checked
+    FRAME END PASS
+
+Its two spoiled runs (``make frame-end-spoiled`` with a wrong FRAME_COUNT, or
+frame 2 told of buffers that were never written) failed on the working files
+before the bench was committed at 68a7e8b, and were not repeated.
+
+The landing checks on a clean clone of 7a93547 with an empty HOME passed,
+12 of 12, in 17.1 minutes (the top's bench and mutants 12.0).
