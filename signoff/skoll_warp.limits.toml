@@ -73,3 +73,7 @@ macro_mw.fakeram7_256x256 = 2.0
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 1.9
+
+[[goal]]
+figure = "die_area_um2"
+max = 375880

@@ -23,3 +23,7 @@ ir_drop_pct = 0.8
 
 [power]
 macro_mw.fakeram_256x128 = 1.2
+
+[[goal]]
+figure = "die_area_um2"
+max = 35200
