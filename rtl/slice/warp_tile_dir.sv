@@ -39,7 +39,6 @@ module warp_tile_dir #(
   localparam logic [1:0] ST_INVALID = 2'd0;
   localparam logic [1:0] ST_PENDING = 2'd1;
   localparam logic [1:0] ST_VALID = 2'd2;
-  localparam logic [1:0] ST_STALE = 2'd3;  // pending fill of a previous frame
 
   // ENTRY TABLE
   logic [TAG_X_BITS-1:0] tag_x [TILE_ENTRIES];
@@ -177,15 +176,11 @@ module warp_tile_dir #(
       if (!rst_n) begin
         state[e] <= ST_INVALID;
       end else if (frame_start) begin
-        if (((state[e] == ST_PENDING) || (state[e] == ST_STALE)) && !(fill_done && (fill_done_entry == e[ENTRY_BITS-1:0]))) begin
-          state[e] <= ST_STALE;
-        end else begin
-          state[e] <= ST_INVALID;
-        end
+        state[e] <= ST_INVALID;
       end else if (allocate && (walk_entry == e[ENTRY_BITS-1:0])) begin
         state[e] <= ST_PENDING;
       end else if (fill_done && (fill_done_entry == e[ENTRY_BITS-1:0])) begin
-        state[e] <= (state[e] == ST_PENDING) ? ST_VALID : ST_INVALID;
+        state[e] <= ST_VALID;
       end
     end
   end
