@@ -85,8 +85,12 @@ congestion-$(1):
 	$(call pnr_make,$(1)) run RUN_SCRIPT=flow/scripts/report_congestion.tcl \
 		RUN_LOG_NAME_STEM=congestion_$$(or $$(STAGE),3_place) REPORT_STAGE=$$(or $$(STAGE),3_place)
 
+# The viewer runs with its GUI, offscreen, since its display controls and
+# highlights work in the GUI alone. PICTURE_LAYERS, PICTURE_DIM_LAYERS,
+# PICTURE_DIM_COLOR, PICTURE_SUPPLY, PICTURE_HIGHLIGHT, PICTURE_SCRIPT and
+# PICTURE_AREA reach flow/scripts/save_picture.tcl from the command line.
 picture-$(1):
-	QT_QPA_PLATFORM=offscreen $(call pnr_make,$(1)) run OPENROAD_EXE=$(VIEW_EXE) \
+	QT_QPA_PLATFORM=offscreen $(call pnr_make,$(1)) run OPENROAD_EXE=$(VIEW_EXE) OR_ARGS=-gui \
 		RUN_SCRIPT=flow/scripts/save_picture.tcl RUN_LOG_NAME_STEM=picture \
 		PICTURE_DEF=$$(or $$(PICTURE_SOURCE),build/$(1)/placed.def) PICTURE_PNG=$$(abspath $$(or $$(PICTURE_PNG),build/$(1)/placed.png)) \
 		PICTURE_WIDTH=$$(or $$(PICTURE_WIDTH),1600)
@@ -137,3 +141,22 @@ $(foreach level,$(LEVELS),repair-$(level)): repair-%:
 	$(call pnr_make,$*) -o $(call pnr_results,$*)/1_2_yosys.v -o $(call pnr_results,$*)/1_2_yosys.sdc \
 		PRE_REPAIR_TIMING_POST_PLACE_TCL=tools/hooks/repair_post_place.tcl place_repair_timing
 	$(MAKE) -f tools/pnr.mk reports-$* STAGE=3_6_place_repair_timing
+
+# DOCUMENT PICTURES
+# From the last routed and placed layouts. The slice keeps M6 in colour over
+# grey lower layers, with its supply straps and its banks highlighted. The
+# large routed top draws M7 in grey so that the spine's lower routing shows.
+.PHONY: doc-pictures
+doc-pictures:
+	$(MAKE) -f tools/pnr.mk picture-warp_slice PICTURE_SOURCE=build/warp_slice/final.def \
+		PICTURE_PNG=doc/images/warp_slice_routed.png PICTURE_WIDTH=640 PICTURE_SUPPLY=1 \
+		PICTURE_LAYERS="M6" PICTURE_DIM_LAYERS="M1 M2 M3 M4 M5 V1 V2 V3 V4 V5" \
+		PICTURE_HIGHLIGHT='u_cache.u_bank*' PICTURE_SCRIPT=flow/scripts/picture_slice.tcl
+	$(MAKE) -f tools/pnr.mk picture-skoll_warp PICTURE_SOURCE=build/skoll_warp/placed.def \
+		PICTURE_PNG=doc/images/skoll_warp_placed.png PICTURE_WIDTH=520 PICTURE_DIM_LAYERS='*' \
+		PICTURE_SCRIPT=flow/scripts/picture_units.tcl
+	$(MAKE) -f tools/pnr.mk picture-skoll_warp PICTURE_SOURCE=build/skoll_warp/final.def \
+		PICTURE_PNG=doc/images/skoll_warp_routed_large.png PICTURE_WIDTH=600 \
+		PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5" PICTURE_DIM_LAYERS="M7 V6"
+	$(MAKE) -f tools/pnr.mk picture-skoll_warp PICTURE_SOURCE=build/skoll_warp/final.def \
+		PICTURE_PNG=doc/images/skoll_warp_routed.png PICTURE_WIDTH=240
