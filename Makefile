@@ -4,13 +4,14 @@ SHELL := /bin/bash
 include tools/synth.mk
 include tools/pnr.mk
 include tools/flat.mk
+include tools/handoff.mk
 include tests/netsim.mk
 
 LEVELS := warp_slice skoll_warp
 SIGNOFF_CORES ?= 8
 
 .PHONY: all ci test-model model bench sizes latency frame-end frame-end-spoiled check-floorplan check-layout equivalence-placed early signoff
-.PHONY: clean-layout layout-warp_slice layout-skoll_warp signoff-warp_slice signoff-skoll_warp check-nested-pins check-nested-pins-spoiled
+.PHONY: clean-layout layout-warp_slice layout-skoll_warp signoff-warp_slice signoff-skoll_warp check-nested-pins check-nested-pins-spoiled handoff
 .PHONY: $(addprefix early-,$(LEVELS))
 
 all: synth layout-warp_slice layout-skoll_warp

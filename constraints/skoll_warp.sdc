@@ -43,7 +43,11 @@ if {$mode eq "func"} {
 }
 
 # PORT DRIVE AND LOAD
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views are written with SDC_NO_DRIVERS set, since a view would count the
+# driver of the clock port into every arc.
+if {![setting SDC_NO_DRIVERS 0]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 if {$mode ne "shift"} {
     set_load 5 [get_ports -filter "direction == output" pix_*]

@@ -8,5 +8,6 @@ file mkdir $::env(ABSTRACT_DIR)
 set ::env(TIMING_MODE) func
 set ::env(SDC_NO_DRIVERS) 1
 source [file join [file dirname [info script]] load_final.tcl]
-write_timing_model -library_name warp_slice_$::env(VIEW_NAME) \
-    $::env(ABSTRACT_DIR)/warp_slice_$::env(VIEW_NAME).lib
+
+set view $::env(DESIGN_NAME)_$::env(VIEW_NAME)
+write_timing_model -library_name $view $::env(ABSTRACT_DIR)/$view.lib

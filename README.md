@@ -118,6 +118,7 @@ Debian package `rumur`.
 | `make layout-warp_slice layout-skoll_warp` | each level from its netlist to GDS; the slice's LEF and timing views come from its routed layout, and the top reads them |
 | `make flat-timing` | flat timing of the top with all eight slices, at SS and FF in func and shift |
 | `make scan-shift reset-x` | scan shift through every chain and the four-state reset simulation |
+| `make handoff` | the hand-off views of both levels from their routed layouts into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, then checked and read back (see the Skoll-WARP integration notes) |
 | `make latency` | fill and output latency monitors in every slice |
 | `make frame-end` | two whole frames without a reset, about 40 minutes (outside CI) |
 | `make sizes` | bench workload and fabric runs at 32 and 128 tile entries |
