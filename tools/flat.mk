@@ -1,6 +1,6 @@
 FLOW_HOME    ?= /opt/orfs/flow
 FLAT_EXE     ?= /usr/local/bin/laypnr
-FLAT_THREADS ?= 3
+FLAT_THREADS  = 3
 FLAT_CPUS    ?= 12-14
 FLAT_DIR     ?= build/flat
 

@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 PNR_EXE   ?= /usr/local/bin/laypnr
 VIEW_EXE  ?= /usr/local/bin/openroad
-PNR_CORES ?= 8
+PNR_CORES  = 8
 PNR_CPUS  ?= 0-7
 
 # Each level works in build/LEVEL/pnr, from the repository root. The top

@@ -73,6 +73,11 @@ set_register_policy keep
 set_keep_registers
 
 # CONSTRAINTS
+# The constraints take these settings from the environment when no variable
+# sets them, and a stray TIMING_MODE or SDC_NO_DRIVERS changes the netlist.
+set TIMING_MODE func
+set clock_tree_built 0
+set SDC_NO_DRIVERS 0
 read_sdc -read_dir /opt/signoff constraints/$level.sdc
 # Clock gates stay as the clock_gate wrapper places them, also those that are
 # always enabled.
