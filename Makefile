@@ -8,7 +8,7 @@ include tools/handoff.mk
 include tests/netsim.mk
 
 LEVELS := warp_slice skoll_warp
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES = 8
 
 .PHONY: all ci test-model model bench sizes latency frame-end frame-end-spoiled check-floorplan check-layout equivalence-placed early signoff
 .PHONY: clean-layout layout-warp_slice layout-skoll_warp signoff-warp_slice signoff-skoll_warp check-nested-pins check-nested-pins-spoiled handoff

@@ -1,5 +1,5 @@
 NETSIM_CPUS ?= 12-14
-NETSIM_JOBS ?= 3
+NETSIM_JOBS  = 3
 
 # Each check reads build/LEVEL/final.v, or placed.v until the routed netlist exists.
 netsim_python = taskset -c $(NETSIM_CPUS) python3
