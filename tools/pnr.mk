@@ -17,7 +17,8 @@ pnr_make = taskset -c $(PNR_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 # limit, so the builder spends no skew on timing.
 PNR_HOOKS_warp_slice = CTS_TREE_OPTIONS="-max_skew 25"
 PNR_HOOKS_skoll_warp = CTS_TREE_OPTIONS="-max_skew 25" ROUTED_HOLD_MARGIN=12 ROUTED_SDC_AGAIN=1 \
-	PRE_GLOBAL_PLACE_TCL=tools/hooks/reset_layers.tcl PRE_GLOBAL_ROUTE_TCL=tools/hooks/trunk_layers.tcl
+	PRE_GLOBAL_PLACE_TCL=tools/hooks/reset_layers.tcl PRE_GLOBAL_ROUTE_TCL=tools/hooks/trunk_layers.tcl \
+	TRUNK_LAYERS_TCL=tools/hooks/trunk_layers.tcl
 
 # The flow takes the netlist as it is. Its copies are made here, and make is
 # told that they are up to date, so that no call starts synthesis again.
