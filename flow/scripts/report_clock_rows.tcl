@@ -44,7 +44,7 @@ for {set row 0} {[$block findNet clk_tap_row$row] ne "NULL"} {incr row} {
         set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
         if {[[$inst getMaster] getName] eq "warp_slice"} {
             dict set slices [string index [$inst getName] end-1] [expr {[arrival $pin] + $insertion}]
-        } elseif {[[$inst getMaster] isSequential]} {
+        } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
             lappend latencies [arrival $pin]
         }
     }

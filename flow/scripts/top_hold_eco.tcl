@@ -1,72 +1,171 @@
 # TIMING ECO ON THE ROUTED TOP
 # The routed repair prices most nets quickly, and left the fabric inputs'
 # hold at FF about 20 ps short of what exact extraction reads, and their setup
-# at SS up to 8 ps short. Setup and then hold are repaired once more here on
-# exact parasitics, with the constraints read after them, and only the new and
-# moved cells' nets are routed again.
+# at SS up to 8 ps short. The taps are trimmed first, then setup and hold are
+# repaired once more on exact parasitics, with the constraints read after
+# each step, and only the new and moved cells' nets are routed again.
+source [file join [file dirname [info script]] clock_leaves.tcl]
+
 proc eco_extract {name} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/$name.spef
     read_spef $::env(RESULTS_DIR)/$name.spef
+    set ::clock_tree_built 1
+    read_sdc $::env(LEVEL_SDC)
+}
+
+proc eco_places {} {
+    set places {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [$inst getLocation]
+    }
+    return $places
+}
+
+# Nets of new and moved cells, and the nets named, lose their wires and are
+# routed again.
+proc eco_route {places nets stem} {
+    set block [ord::get_db_block]
+    set eco_nets {}
+    foreach net $nets {
+        dict set eco_nets [$net getName] $net
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set eco_nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $eco_nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "ECO route $stem: [dict size $eco_nets] nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_route_drc.rpt -verbose 1
 }
 
 define_process_corner -ext_model_index 0 X
 eco_extract eco_before
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
 puts "hold ECO: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 
-# Cell places before the ECO
-set ::eco_places {}
-foreach inst [[ord::get_db_block] getInsts] {
-    dict set ::eco_places [$inst getName] [$inst getLocation]
-}
-
 # Filler masters, to fill again after the ECO
-set ::eco_fillers {}
+set eco_fillers {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match FILLER* $master] || [string match DECAP* $master]} {
-        dict set ::eco_fillers $master 1
+        dict set eco_fillers $master 1
     }
 }
-
 remove_fillers
+
+# TAP TRIM
+# The tree step balanced the taps on placement estimates, and after routing
+# the row means still came up to 25 ps apart. Here a late tap loses a
+# repeater where it has one, and an early tap gains one, as long as that
+# narrows the spread of the row means. Each change is judged by the delay that
+# a repeater adds in this layout, and the result is read again on the routed
+# wires. A repeater is a step of about 24 ps at SS, so a spread of up to half
+# that can remain.
+set means [tap_means]
+puts "Tap means on extracted parasitics, ps: [lmap mean $means {format %.1f $mean}]"
+set block [ord::get_db_block]
+set steps {}
+set repeater_counts {}
+for {set row 0} {$row < [llength $means]} {incr row} {
+    set repeaters [tap_repeaters $row]
+    lappend repeater_counts [llength $repeaters]
+    if {[llength $repeaters]} {
+        set last [lindex $repeaters 0]
+        lappend steps [expr {[get_property [get_pins clk_tap_row${row}_buffer/A] arrival_max_rise] - \
+            [get_property [get_pins [$last getName]/A] arrival_max_rise]}]
+    }
+}
+set step [expr {[llength $steps] ? [tcl::mathop::+ {*}$steps] / [llength $steps] : 20.0}]
+puts [format "Tap trim: a repeater adds %.1f ps" $step]
+
+set changes [lrepeat [llength $means] 0]
+while {1} {
+    set planned [lmap mean $means change $changes {expr {$mean + $change * $step}}]
+    set spread [expr {[tcl::mathfunc::max {*}$planned] - [tcl::mathfunc::min {*}$planned]}]
+    if {$spread <= $::env(TOP_TAP_TOLERANCE)} {
+        break
+    }
+    set late [lsearch -exact $planned [tcl::mathfunc::max {*}$planned]]
+    set early [lsearch -exact $planned [tcl::mathfunc::min {*}$planned]]
+    set best $spread
+    set choice {}
+    if {[lindex $repeater_counts $late] + [lindex $changes $late] > 0} {
+        set trial [lreplace $planned $late $late [expr {[lindex $planned $late] - $step}]]
+        set trial_spread [expr {[tcl::mathfunc::max {*}$trial] - [tcl::mathfunc::min {*}$trial]}]
+        if {$trial_spread < $best} {
+            set best $trial_spread
+            set choice [list $late -1]
+        }
+    }
+    if {[lindex $repeater_counts $early] + [lindex $changes $early] < $::env(TOP_TAP_MAX_REPEATERS)} {
+        set trial [lreplace $planned $early $early [expr {[lindex $planned $early] + $step}]]
+        set trial_spread [expr {[tcl::mathfunc::max {*}$trial] - [tcl::mathfunc::min {*}$trial]}]
+        if {$trial_spread < $best} {
+            set best $trial_spread
+            set choice [list $early 1]
+        }
+    }
+    if {![llength $choice]} {
+        break
+    }
+    lassign $choice row change
+    lset changes $row [expr {[lindex $changes $row] + $change}]
+}
+puts "Tap trim: repeaters by row [join $changes { }]"
+
+if {[lsearch -not -exact $changes 0] >= 0} {
+    set places [eco_places]
+    set trim_nets {}
+    global_route -start_incremental
+    for {set row 0} {$row < [llength $changes]} {incr row} {
+        for {set count 0} {$count < abs([lindex $changes $row])} {incr count} {
+            if {[lindex $changes $row] > 0} {
+                add_tap_repeater $row
+            } else {
+                lappend trim_nets [remove_tap_repeater $row]
+            }
+        }
+    }
+    if {[info exists ::env(TRUNK_LAYERS_TCL)]} {
+        source $::env(TRUNK_LAYERS_TCL)
+    }
+    detailed_placement
+    check_placement -verbose
+    eco_route $places $trim_nets tap_trim
+    eco_extract eco_trim
+    puts "Tap means after trim, ps: [lmap mean [tap_means] {format %.1f $mean}]"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+
+# SETUP AND HOLD
+set places [eco_places]
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 1
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
     -max_buffer_percent 1
 detailed_placement
 check_placement -verbose
+eco_route $places {} eco
 
-# Nets of new and moved cells lose their wires
-set ::eco_nets {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::eco_places $name] && [dict get $::eco_places $name] eq [$inst getLocation]} {
-        continue
-    }
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set ::eco_nets [$net getName] $net
-        }
-    }
-}
-foreach net [dict values $::eco_nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "hold ECO: [dict size $::eco_nets] nets routed again"
-
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-filler_placement [dict keys $::eco_fillers]
+filler_placement [dict keys $eco_fillers]
 global_connect
 check_placement -verbose
 

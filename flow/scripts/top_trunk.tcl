@@ -117,10 +117,20 @@ proc nearest_tap {taps y} {
     return $best
 }
 
+# The mesh memories' clock pins stay off the taps while the trees are built,
+# and the tree step hangs them on the register trees after (top_cts.tcl).
+# Under the taps, the tree builder clocked them and the registers of rows 1
+# and 2 up to 40 ps after the slices of those rows.
+set ::mesh_clock_pins {}
 set moved [dict create]
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
     if {[string match clk_trunk* [$inst getName]] || ![$iterm isInputSignal]} {
+        continue
+    }
+    if {[[$inst getMaster] getName] eq $::env(TOP_MESH_MASTER)} {
+        $iterm disconnect
+        lappend ::mesh_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
         continue
     }
     if {[[$inst getMaster] getName] eq $::env(TOP_SLICE_MASTER)} {
@@ -137,6 +147,7 @@ foreach iterm [$clock_net getITerms] {
 dict for {row count} $moved {
     puts "Clock tap clk_tap_row$row drives $count sinks"
 }
+puts "Mesh clock pins held back: [llength $::mesh_clock_pins]"
 
 # TREES
 # The gated nets get their trees first. The taps' trees are built after and

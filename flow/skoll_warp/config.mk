@@ -70,11 +70,14 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/scripts/dont_use.tcl
 
 # CLOCK TREE
 # The trunk script builds the trunk and its taps and lists the nets that get
-# a tree. In POST_CTS_TCL, early taps get repeaters until every row's mean
-# arrival is within the tolerance (ps) of the latest, and timing repair runs
-# after the constraints are read again with the tree built.
+# a tree. In POST_CTS_TCL, the mesh memories are hung on the register trees,
+# early taps get repeaters until every row's mean arrival is within the
+# tolerance (ps) of the latest, and timing repair runs after the constraints
+# are read again with the tree built. The final ECO trims the repeaters to the
+# same tolerance on extracted parasitics. The trunk takes the SLVT buffer,
+# whose stages were 6 to 10 ps faster at SS than the LVT one.
 export LEVEL_SDC              = constraints/skoll_warp.sdc
-export TOP_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_L
+export TOP_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_SL
 export TOP_TRUNK_STEP         = 200
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_TREE_OPTIONS      ?=
