@@ -195,3 +195,69 @@ Found in our own runs
      - The tag FIFO pops in the cycle that takes a tile's last beat.
      - Tile protocol model (late slot counterexample); bench runs at 128
        entries.
+
+Mutants that the top-level bench does not catch
+-----------------------------------------------
+
+A release counts the slice's mutants that the top-level bench catches alone. In
+the slice's draw on the RTL without the directory's stale-fill state, it
+catches 26 of the 30 mutants and 18 of the 20 in control logic. The table gives
+our answer for each of the others. Line numbers are those of that RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - mutant
+     - answer
+   * - ``warp_block_walk.sv:46``, bit 0 of
+       ``slot_bottom + 2'd1`` stuck at 0
+     - Caught by the slice bench. It shows first at band 36. Frame start sets
+       the corner walk's slots to 0 and 1, and the walk adds 1 to slot 0 only
+       at the start of cell rows 3, 6 and so on. Vertex rows are 96 lines
+       apart, a frame always starts at band 0 and a slice makes one pixel in
+       four cycles, so the corner pass reaches band 36 no earlier than about
+       829,000 cycles after frame start (35 bands and 87 blocks of the pixel
+       pass). The top-level bench simulates about 9,000 cycles a second, so
+       such a run would take about 90 s, more than the time limit of a
+       sign-off run and more than twice the budget of the whole bench. The
+       slice bench reaches band 37 in about 10 s.
+   * - ``warp_tile_dir.sv:136``, bit 3 of the box number's next value
+       inverted (control draw)
+     - Caught by the slice bench, which checks ``treq_block`` on every
+       request. At the top the block number only orders the requests of
+       different slices. The bench checks the order of each slice's requests,
+       but not the deadline order between slices, which would need a model of
+       the arbiter's pending requests.
+   * - ``warp_tile_cache.sv:291``, the pending flag of bank pair 0 is not
+       cleared at the fill slot
+     - No allowed input tells it apart. Every fill slot then writes the pair's
+       fill register again, which holds the last beat that the pair took, to
+       that beat's own address, so the banks get the words that they already
+       hold. Only a newer beat of the pair changes the register, and only pair
+       3 reports a tile complete. The same fault on pair 3 repeats the last
+       tile's completion and marks its entry valid again. The ladder frame of
+       the directed run catches that: block 1's only new tile takes the entry
+       of the tile requested just before it, and block 1 would read the old
+       words long before its own beats arrive.
+   * - ``warp_interp.sv:524``, ``stage_valid`` is not cleared by ``rst_n``
+     - No allowed input tells it apart. Frame start clears the flag as well.
+       After ``rst_n``, ``CTRL.ENABLE`` is 0, so a frame starts only after a
+       register write. Until then the stale stage can put one footprint into
+       the queue, but a footprint issues only when its block has been walked,
+       and no box reaches the directory before the corner pass has the
+       frame's vertex rows. Frame start empties the queue.
+   * - ``warp_interp.sv:663``, the corner pass hands over a box only once the
+       box register is empty
+     - The difference is one cycle, which the specification leaves free. When
+       the directory takes the waiting box, the next box follows a cycle later.
+       Boxes run three blocks (768 cycles) ahead of the pixel pass, with 160
+       cycles of margin, so only the cycle of a tile request can move, never
+       the order of a slice's requests or a pixel. The workload run with this
+       mutant gives the same rate (1.9012) and passes.
+   * - ``warp_tile_dir.sv:177``, the directory state is not cleared by
+       ``rst_n`` (control draw)
+     - No allowed input tells it apart. Frame start sets every entry invalid
+       in the same way. Before it, no entry is allocated, since no box reaches
+       the directory, and no entry fills, since the spine discards every beat
+       during the drain and no slice requests a tile before frame start.

@@ -449,6 +449,8 @@ module skoll_warp_tb;
   endtask
 
   // MESH AND FRAMES
+  int strip_first_column [4] = '{0, 7, 15, 22};   // first vertex column of each strip
+
   task automatic load_mesh(int eye, int first_row, int last_row);
     for (int row = first_row; row <= last_row; row++)
       load_vertices(eye, row, 0, mesh_used - 1);
@@ -475,6 +477,14 @@ module skoll_warp_tb;
     csr_expect(REG_MESH_ADDR, 32'(eye * 1024 + row * 32 + last_column + 1));
   endtask
 
+  // Rows 0 and 1 of the cells that the first blocks of each strip use, and of the next cell in odd strips,
+  // which start halfway across their first cell.
+  task automatic load_first_cells(int eye);
+    for (int row = 0; row < 2; row++)
+      for (int strip = 0; strip < 4; strip++)
+        load_vertices(eye, row, strip_first_column[strip], strip_first_column[strip] + 1 + strip % 2);
+  endtask
+
   task automatic write_bases(int left_image, int right_image);
     csr_write_word(REG_BASE_L_LO, image_base[left_image][31:0]);
     csr_write_word(REG_BASE_L_HI, 32'(image_base[left_image][39:32]));
@@ -496,9 +506,15 @@ module skoll_warp_tb;
     csr_write_word(REG_CTRL, 32'h1);
   endtask
 
+  // reg_clk drops to its 10 ns while the bench only waits for pixels, since at the fast programming period its
+  // edges take about a fifth of the simulation time.
   task automatic wait_pixels(int left_pixels, int right_pixels);
+    int programming_half_ps;
+    programming_half_ps = reg_half_ps;
+    reg_half_ps = 5000;
     while (u_sink_left.received < left_pixels || u_sink_right.received < right_pixels)
       @(posedge clk);
+    reg_half_ps = programming_half_ps;
   endtask
 
   task automatic wait_targets();
@@ -849,9 +865,12 @@ module skoll_warp_tb;
     test_mode = 1'b0;
     pulse_both();
 
-    // a frame after all of it
+    // a frame after all of it, on the first cells alone, since mesh writes are slow at 10 ns
     check_reset_values(1'b1);
-    load_meshes(MESH_STAGED, MESH_STAGED);
+    for (int eye = 0; eye < eye_count; eye++) begin
+      build_mesh(eye, MESH_STAGED);
+      load_first_cells(eye);
+    end
     start_frame(2, 3, 8 * 64, 8 * 64);
     wait_targets();
   endtask
@@ -926,7 +945,6 @@ module skoll_warp_tb;
   localparam int UNREAD_LATENCY = 700;
   localparam int REQUEST_HOLD = 250;
   localparam int LONG_RESET_CYCLES = 2000;
-  int stairs_first [4] = '{0, 7, 15, 22};
 
   function automatic void build_stairs(int eye);
     for (int row = 0; row < mesh_size; row++) begin
@@ -956,6 +974,41 @@ module skoll_warp_tb;
     end
   endfunction
 
+  // Strip 0 on one source column, one line higher for each pixel to the right and seven lower for each line.
+  // Block 0's box is one tile column and eight tile rows, and block 1's box is one row higher, so its only new
+  // tile takes the entry of the tile requested just before it. Block 1 must wait for that tile's own beats.
+  function automatic void build_ladder(int eye);
+    for (int row = 0; row < 2; row++) begin
+      for (int column = 0; column < 2; column++) begin
+        real y = 51.5 + 672.0 * row - 96.0 * column;
+        for (int channel = 0; channel < channel_count; channel++) begin
+          mesh[eye][row][column][2 * channel] = fixed(86.5);
+          mesh[eye][row][column][2 * channel + 1] = fixed(y);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_ladder(int eye);
+    int x_low;
+    int x_high;
+    int y_low;
+    int y_high;
+    int tile;
+    int bottom;
+    block_box(eye, 0, 0, 0, x_low, x_high, y_low, y_high);
+    tile = x_low / tile_width;
+    bottom = y_high / 8;
+    if (x_high / tile_width != tile || bottom - y_low / 8 != 7)
+      fail($sformatf("ladder mesh: block 0 box is tiles %0d to %0d, rows %0d to %0d", tile, x_high / tile_width, y_low / 8, bottom));
+    block_box(eye, 0, 0, 1, x_low, x_high, y_low, y_high);
+    if (x_low / tile_width != tile || x_high / tile_width != tile || y_low / 8 != bottom - 8 || y_high / 8 != bottom - 1)
+      fail($sformatf("ladder mesh: block 1 box is tiles %0d to %0d, rows %0d to %0d", x_low / tile_width, x_high / tile_width,
+                     y_low / 8, y_high / 8));
+    if (!footprint_reads(eye, 0, 0, 1, tile, bottom - 8))
+      fail($sformatf("ladder mesh: block 1 never reads tile (%0d, %0d)", tile, bottom - 8));
+  endfunction
+
   task automatic test_directed();
     int x_low;
     int x_high;
@@ -973,9 +1026,7 @@ module skoll_warp_tb;
     u_fabric.pace = 1'b1;
     for (int eye = 0; eye < eye_count; eye++) begin
       build_stairs(eye);
-      for (int row = 0; row < 2; row++)
-        for (int strip = 0; strip < 4; strip++)
-          load_vertices(eye, row, stairs_first[strip], stairs_first[strip] + 1 + strip % 2);
+      load_first_cells(eye);
     end
     wait_drain();
     $display("cycle %0d: meshes loaded", cycle);
@@ -1007,10 +1058,14 @@ module skoll_warp_tb;
     pulse_rst(LONG_RESET_CYCLES);
     csr_expect(REG_STATUS, STATUS_DRAIN);
 
-    // span of exactly 8 and of 9 tile columns in strip 2 of the left eye, loaded during the drain
+    // span of exactly 8 and of 9 tile columns in strip 2 of the left eye, and the ladder in its strip 0, loaded
+    // during the drain
     build_wide(0);
-    for (int row = 0; row < 2; row++)
+    build_ladder(0);
+    for (int row = 0; row < 2; row++) begin
+      load_vertices(0, row, 0, 1);
       load_vertices(0, row, 15, 16);
+    end
     while (reset_high_cycles < DRAIN_CYCLES + 64)
       @(posedge clk);
     csr_expect(REG_STATUS, 32'h0);
@@ -1027,6 +1082,7 @@ module skoll_warp_tb;
     end
     if (wide == 0 || over == 0)
       fail($sformatf("wide mesh gives %0d blocks of %0d tile columns and %0d of %0d", wide, window_columns, over, window_columns + 1));
+    check_ladder(0);
     survey_span(0, 4 * WIDE_COLUMNS);
     $display("frame 2: %0d blocks span %0d tile columns, %0d blocks span %0d, span errors in blocks %0d to %0d",
              wide, window_columns, over, window_columns + 1, span_first, span_last);
