@@ -21,12 +21,18 @@ PNR_HOOKS_skoll_warp = CTS_TREE_OPTIONS="-max_skew 25" ROUTED_HOLD_MARGIN=12 ROU
 	TRUNK_LAYERS_TCL=tools/hooks/trunk_layers.tcl
 
 # The flow takes the netlist as it is. Its copies are made here, and make is
-# told that they are up to date, so that no call starts synthesis again.
+# told that they are up to date, so that no call starts synthesis again. Since
+# make then judges no stage by the netlist's date, a netlist or constraints
+# file of new content removes every stage's result, and the flow starts over.
 define pnr_level
 .PHONY: netlist-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) final-$(1) final-reports-$(1) defs-$(1) reports-$(1) congestion-$(1) picture-$(1) clean-$(1)
 
 netlist-$(1):
 	mkdir -p $(call pnr_results,$(1))
+	if ! cmp -s $$(or $$(NETLIST),build/$(1)/synth/synth.v) $(call pnr_results,$(1))/1_2_yosys.v || \
+		! cmp -s $$(or $$(SDC),constraints/$(1).sdc) $(call pnr_results,$(1))/1_2_yosys.sdc; then \
+		rm -f $(call pnr_results,$(1))/[1-6]_*; \
+	fi
 	cp -p $$(or $$(NETLIST),build/$(1)/synth/synth.v) $(call pnr_results,$(1))/1_2_yosys.v
 	cp -p $$(or $$(SDC),constraints/$(1).sdc) $(call pnr_results,$(1))/1_2_yosys.sdc
 
@@ -161,3 +167,13 @@ doc-pictures:
 		PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5" PICTURE_DIM_LAYERS="M7 V6"
 	$(MAKE) -f tools/pnr.mk picture-skoll_warp PICTURE_SOURCE=build/skoll_warp/final.def \
 		PICTURE_PNG=doc/images/skoll_warp_routed.png PICTURE_WIDTH=240
+
+# HOLD BUFFERS BY CLASS
+# On a stage's database (STAGE, 6_final by default), at the fast and the slow
+# corner, each in a session of its own
+.PHONY: $(foreach level,$(LEVELS),hold-buffers-$(level))
+$(foreach level,$(LEVELS),hold-buffers-$(level)): hold-buffers-%:
+	$(call pnr_make,$*) run RUN_SCRIPT=flow/scripts/report_hold_buffers.tcl CORNERS= CORNER=BC \
+		REPORT_STAGE=$(or $(STAGE),6_final) RUN_LOG_NAME_STEM=hold_buffers_$(or $(STAGE),6_final)_fast
+	$(call pnr_make,$*) run RUN_SCRIPT=flow/scripts/report_hold_buffers.tcl CORNERS= CORNER=WC \
+		REPORT_STAGE=$(or $(STAGE),6_final) RUN_LOG_NAME_STEM=hold_buffers_$(or $(STAGE),6_final)_slow
