@@ -89,11 +89,15 @@ layout-warp_slice:
 	$(MAKE) final-warp_slice
 	$(KLAYOUT_PYTHON) flow/scripts/gds_unique_vias.py build/warp_slice/final.gds
 	$(MAKE) abstract-warp_slice
+	$(MAKE) hold-buffers-warp_slice STAGE=4_cts
+	$(MAKE) hold-buffers-warp_slice STAGE=6_final
 
 layout-skoll_warp:
 	$(MAKE) place-skoll_warp
 	$(MAKE) final-skoll_warp
 	$(MAKE) clock-report-skoll_warp
+	$(MAKE) hold-buffers-skoll_warp STAGE=4_cts
+	$(MAKE) hold-buffers-skoll_warp STAGE=6_final
 	python3 flow/scripts/bump_sources.py --def build/skoll_warp/final.def --out build/skoll_warp/bumps.toml
 	diff -q build/skoll_warp/bumps.toml signoff/skoll_warp_bumps.toml
 

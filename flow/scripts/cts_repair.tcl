@@ -1,3 +1,6 @@
+# SCAN CHAINS BY CLOCK LEAF
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # TIMING REPAIR AFTER THE TREE
 # The port budgets count from the mean clock arrival at the registers, which
 # the constraints find only once the tree is built. They are read again here,
@@ -5,6 +8,14 @@
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
+
+# Hold between flops on different leaves of one tree is repaired against the
+# skew below their common clock pin alone, so the repair stops if common path
+# pessimism removal is off.
+if {!$::sta_crpr_enabled} {
+    utl::error FLW 952 "common path pessimism removal is off"
+}
+set_opt_config -keep_port_buffers 1
 repair_timing_helper
 detailed_placement
 check_placement -verbose
