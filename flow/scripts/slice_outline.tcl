@@ -53,6 +53,18 @@ if {$aspect < $::env(SLICE_ASPECT_MIN)} {
         $height $::env(SLICE_ASPECT_MAX) $width]
 }
 
+# FROZEN OUTLINE
+# The outline was frozen with the RTL, and the top is built around it. A later
+# netlist keeps it, and one that would need more height at the starting
+# utilization is refused.
+if {[info exists ::env(SLICE_FROZEN_HEIGHT)]} {
+    if {$height > $::env(SLICE_FROZEN_HEIGHT) + 1e-6} {
+        utl::error FLW 911 [format "the netlist needs a slice height of %.3f, over the frozen %.3f" \
+            $height $::env(SLICE_FROZEN_HEIGHT)]
+    }
+    set height $::env(SLICE_FROZEN_HEIGHT)
+}
+
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) $::env(DIE_AREA)
 

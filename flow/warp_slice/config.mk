@@ -34,6 +34,7 @@ export SLICE_ASPECT_MAX   = 2.0
 export SLICE_PIN_CHANNEL  = 22
 export SLICE_EAST_COLUMN  = 22
 export SLICE_TAP_DISTANCE = 25
+export SLICE_FROZEN_HEIGHT = 264.870
 export PRE_FLOORPLAN_TCL  = flow/scripts/slice_outline.tcl
 export FOOTPRINT_TCL      = flow/scripts/slice_keepouts.tcl
 export MACRO_PLACE_HALO   = 2 2
