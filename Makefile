@@ -107,8 +107,11 @@ layout-skoll_warp:
 signoff:
 	python3 tests/ci.py --signoff
 
+# SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-warp_slice signoff-skoll_warp: signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$* $(SIGNOFF_FLAGS)
 
 check-layout:
 	python3 tests/check_floorplan.py --level warp_slice --def build/warp_slice/final.def

@@ -113,7 +113,7 @@ Debian package `rumur`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, sign-off bench of both levels with coverage, and mutants at the top, slice synthesis and placement, floorplan check, equivalence of the placed slice, slice scan shift, four-state reset of the RTL, top synthesis, early sign-off of both levels |
-| `make signoff` | every level rebuilt from the sources to GDS, `signoff run` on the slice and then the top, and the project's own checks on the routed layouts (floorplan and scan targets, the bank pins under the top's M4.W.3 markers, scan shift, four-state reset, flat timing, latency monitors, two frames without a reset) |
+| `make signoff` | every level rebuilt from the sources to GDS, the hand-off views, `signoff run` on the slice and then the top (`SIGNOFF_FLAGS=--record` records their figures), and the project's own checks on the routed layouts (floorplan and scan targets, the bank pins under the top's M4.W.3 markers, scan shift, four-state reset, flat timing, latency monitors, two frames without a reset) |
 | `make synth` | synthesis of both levels into `build/LEVEL/synth/` |
 | `make layout-warp_slice layout-skoll_warp` | each level from its netlist to GDS; the slice's LEF and timing views come from its routed layout, and the top reads them |
 | `make flat-timing` | flat timing of the top with all eight slices, at SS and FF in func and shift |
