@@ -438,6 +438,24 @@ in front of it, one at a time. This keeps the port registers of rows 0 and 3
 near the mean arrival that the port budgets count from. Each slice builds its
 own tree from its ``clk`` pin.
 
+The trunk buffers are SLVT (``BUFx16f``), whose stages are 6 to 10 ps faster at
+SS than the LVT ones, and the trunk keeps three times the spacing on M6 and M7.
+A wider trunk wire is not possible, since M6 and M7 take only the widths of the
+technology's width table, and a wider wire needs cuts as wide as itself.
+
+The four mesh memories are left off the taps while the trees are built. Under
+the row 1 and row 2 taps the tree builder clocked them, and with them those
+rows' registers, up to 40 ps after the rows' slices. Each memory instead gets
+a buffer of its own beside it, fed from the input of the nearest leaf buffer of
+a register tree, so that it is clocked with the registers.
+
+The balance after the trees works on placement estimates, which differ from
+the extracted wires by up to 25 ps between rows. The final step therefore
+trims the tap repeaters again on the routed and extracted layout: it takes a
+repeater out of a late row or puts one into an early row while the spread of
+the row means narrows. One repeater is about 24 ps at SS, so the spread can
+end above the 8 ps tolerance.
+
 Resets
 ------
 
@@ -523,8 +541,20 @@ estimate of 5,100 um2 of cells gave about 30,800 um2 at 53% starting
 utilization (133 x 232 um). The synthesized slice has about 7,180 um2 of cells
 and 157 um2 of taps, so 53% gives about 35,200 um2. The width stays at
 133 um, which the two bank pairs and the east column set, and the height
-grows to 264.9 um (aspect 1.99, long edge on the spine). The floorplan script
-recomputes the outline from each synthesis.
+grows to 264.9 um (aspect 1.99, long edge on the spine). The outline is frozen
+at 132.894 x 264.870 um (RTL freeze). The floorplan script still computes the
+height that a netlist needs at 53%, and refuses a netlist that needs more than
+the frozen height.
+
+.. image:: images/warp_slice_routed.png
+   :width: 320
+   :alt: routed slice with M6 in colour over grey lower layers
+
+The routed slice, with M6 in colour and the lower layers grey. The eight banks
+(green) stand in two rows of four along the north and south edges. The rulers
+on the west edge mark the six reserved M6 bands, three over each bank row, free
+of straps and wires, and the ruler on the east edge the span of the signal
+pins, whose M6 block is the cyan bar at mid-height.
 
 - The banks sit in two rows of four, flush with the north and south edges, as
   bank pairs facing each other: an MY bank, a pin channel of about 22 um and an
@@ -541,7 +571,8 @@ recomputes the outline from each synthesis.
 - Bank address and fill registers sit in the pin channels.
 
 M6 reservation. A third of the M6 tracks over each slice belongs to the display
-processor's routes. These are six horizontal bands of 14.6 um, together a third
+processor's routes. These are six horizontal bands of 14.715 um (the slice
+height over 18), together a third
 of the slice height, three over each bank row, with slice M6 straps between
 them, so no cell is more than about 7.3 um of M5 from an M6 strap. The centre band keeps all of M6. The slice neither
 routes nor straps M6 in the bands, and its abstract leaves them open. Slices
@@ -555,6 +586,21 @@ mid-spine (4 x 84 = 336 um), the left eye's with pins to the west and the right
 eye's to the east. The fabric port, register port, request arbiter and fill
 router are at the north end, and the collectors and pixel ports at the south
 end.
+
+.. image:: images/skoll_warp_placed.png
+   :width: 180
+   :alt: placed spine with its cells coloured by unit
+
+The placed spine, cropped to the spine and a strip of each slice row, with its
+cells coloured by unit and its placement regions named on the right. The four
+mesh memories form the blue column at mid-spine.
+
+.. image:: images/skoll_warp_routed_large.png
+   :width: 200
+   :alt: routed top with the slices as abstracts
+
+The routed top, with the eight slices as abstracts, M1 to M6 in colour and M7
+grey.
 
 Power. The slice has M1 and M2 rails and M5 and M6 straps, and its supply pins
 are its M6 straps. The M5 straps are 0.216 um wide, nearly twice the width of the first
@@ -612,3 +658,12 @@ slice       132.894 x 264.870    11,236 um2 of banks, 7,176 um2 of cells and
 die         343.062 x 1095.660   two slices and the 77.3 um spine wide, four
                                  slice rows and three 12 um channels tall
 ==========  ===================  =========================================
+
+Since the freeze, one RTL change has been made. Commit e63355f removes the
+directory's stale-fill state, which frame start entered for an entry whose
+fill was still pending. The coverage report of the sign-off bench showed its
+branches never taken, and the tile protocol model holds that no read is
+outstanding when a frame ends (its early frame start counterexample shows the
+fault that the state once guarded). Frame start now invalidates every entry,
+and a fill makes its pending entry valid. The smaller netlist (40,503 cells)
+keeps the frozen slice outline.
