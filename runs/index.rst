@@ -25,6 +25,8 @@ run  level       commit   stage      WNS (ps)        TNS (ns)   hold (ps)  overf
 8    skoll_warp  8461f48  GDS        +11.1           0          +14.1      115       0    375,879
 9    warp_slice  4803a6e  GDS        +7.1            0          +13.3      7         0    35,200
 9    skoll_warp  8ab5192  GDS        +4.2            0          +3.4       140       0    375,879
+10   warp_slice  d9ca904  GDS        +17.4           0          +14.1      n/a       0    35,200
+10   skoll_warp  d9ca904  GDS        +17.0           0          +14.0      n/a       0    375,879
 ===  ==========  =======  =========  ==============  =========  =========  ========  ===  =========
 
 Placement figures are before and after the placement repair stage, and
@@ -54,3 +56,5 @@ Records
 - ``09-slice-pass.rst``: run 9, the rebuild on an empty build folder, the
   slice's router marker, the top's tap balance and final setup repair, the
   slice bench through band 37, and the slice's first SIGNOFF PASS.
+- ``10-closure-rebuild.rst``: the release runs of run 9, the scan reorder
+  by clock leaf, the top's clock changes, the repeatable build and run 10.

@@ -14,7 +14,12 @@ register port.
 The picture is the routed top level, with the slices as their abstracts
 (`make -f tools/pnr.mk picture-skoll_warp PICTURE_SOURCE=build/skoll_warp/final.def PICTURE_PNG=doc/images/skoll_warp_routed.png PICTURE_WIDTH=240`).
 
-**Status: not signed off.** Both levels are routed to GDS, the slice's GDS
+**Status: not signed off.** Layout run 10 (d9ca904: scan chains reordered by
+clock leaf, the top's clock trunk and tap trim, the directory's dead state
+removed) meets setup and hold at both levels in the flow's reports (slice
++17.4 / +14.1 ps, top +17.0 / +14.0 ps) and rebuilds identically in two clean
+folders, but has no sign-off run yet (`runs/10-closure-rebuild.rst`). The
+figures below are those of run 9. Both levels are routed to GDS, the slice's GDS
 merged into the top's, and the RTL is frozen at 618cb7f (`doc/spec.rst`,
 RTL freeze). The latest whole sign-off runs, made with `--record`
 (`runs/signoff.csv`), are on layout run 9 and are described in
@@ -85,8 +90,8 @@ top-level bench alone); the top-level bench cannot reach band 12 (vertex
 credits, cell-row change) within its time budget, which only the frame-end
 run (about 40 minutes, outside CI) does; the bench's runs take about 65 s
 with the slice bench, over the 40 s aim; the rate margin over the goal is
-about 15 cycles in 24,237; the synthesized slice grew from 40,215 to 40,734
-cells on the rebuild with the same RTL and scripts, for a reason not found.
+about 15 cycles in 24,237; the slice's cell count changed from 40,215 to 40,734 with the port budget
+revision, which synthesis reads (`runs/10-closure-rebuild.rst`).
 
 ## Layout of the repository
 
