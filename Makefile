@@ -11,7 +11,7 @@ LEVELS := warp_slice skoll_warp
 SIGNOFF_CORES = 8
 
 .PHONY: all ci test-model model bench sizes latency frame-end frame-end-spoiled check-floorplan check-layout equivalence-placed early signoff
-.PHONY: clean-layout layout-warp_slice layout-skoll_warp signoff-warp_slice signoff-skoll_warp check-nested-pins check-nested-pins-spoiled handoff
+.PHONY: clean-layout layout-warp_slice layout-skoll_warp signoff-warp_slice signoff-skoll_warp check-nested-pins check-nested-pins-spoiled handoff views
 .PHONY: $(addprefix early-,$(LEVELS))
 
 all: synth layout-warp_slice layout-skoll_warp
@@ -112,6 +112,16 @@ SIGNOFF_FLAGS ?=
 
 signoff-warp_slice signoff-skoll_warp: signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$* $(SIGNOFF_FLAGS)
+
+# The committed LEF and Liberty views, copied from the last make handoff.
+# Sign-off holds the committed ones to those just built.
+VIEW_DIR := views
+
+views:
+	for level in $(LEVELS); do \
+		mkdir -p $(VIEW_DIR)/$$level; \
+		cp $(HANDOFF_DIR)/$$level/$$level.lef $(HANDOFF_DIR)/$$level/$$level\_*.lib $(VIEW_DIR)/$$level/ || exit 1; \
+	done
 
 check-layout:
 	python3 tests/check_floorplan.py --level warp_slice --def build/warp_slice/final.def

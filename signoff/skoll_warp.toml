@@ -105,3 +105,20 @@ reason = "a pixel is RGB 10:10:10 in bits 29:0 of the 32-bit stream; bits 31:30 
 what = "unread_input"
 names = ["csr_addr[0]", "csr_addr[1]"]
 reason = "registers are 32-bit words at word-aligned addresses, so the two low address bits are not decoded"
+
+# Hand-off views, written by make handoff and committed by make views
+[[rebuilt]]
+committed = "views/skoll_warp/skoll_warp.lef"
+built = "build/handoff/skoll_warp/skoll_warp.lef"
+
+[[rebuilt]]
+committed = "views/skoll_warp/skoll_warp_slow.lib"
+built = "build/handoff/skoll_warp/skoll_warp_slow.lib"
+
+[[rebuilt]]
+committed = "views/skoll_warp/skoll_warp_typical.lib"
+built = "build/handoff/skoll_warp/skoll_warp_typical.lib"
+
+[[rebuilt]]
+committed = "views/skoll_warp/skoll_warp_fast.lib"
+built = "build/handoff/skoll_warp/skoll_warp_fast.lib"

@@ -126,3 +126,20 @@ top = "warp_slice_tb"
 files = ["tb/warp_bench_pkg.sv", "tb/warp_slice_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=lens +strip=0 +seed=1", "+test=alias +strip=3 +latency=150 +seed=2"]
+
+# Hand-off views, written by make handoff and committed by make views
+[[rebuilt]]
+committed = "views/warp_slice/warp_slice.lef"
+built = "build/handoff/warp_slice/warp_slice.lef"
+
+[[rebuilt]]
+committed = "views/warp_slice/warp_slice_slow.lib"
+built = "build/handoff/warp_slice/warp_slice_slow.lib"
+
+[[rebuilt]]
+committed = "views/warp_slice/warp_slice_typical.lib"
+built = "build/handoff/warp_slice/warp_slice_typical.lib"
+
+[[rebuilt]]
+committed = "views/warp_slice/warp_slice_fast.lib"
+built = "build/handoff/warp_slice/warp_slice_fast.lib"
