@@ -338,11 +338,21 @@ proc port_needs_buffer {bterm} {
     return [expr {$driver eq "" || ![repeater [$driver getInst]]}]
 }
 
+# The port's net takes the port's name. A net named like the buffer made the
+# netlist join it to the port by an assign, and the parasitics' nodes on it
+# (NAME:1) then read as pins of the buffer.
 proc buffer_port {bterm master} {
     set block [ord::get_db_block]
-    set name [string map {[ _ ] {}} [$bterm getName]]_buffer
+    set port [$bterm getName]
+    set name [string map {[ _ ] {}} $port]_buffer
     set inner [$bterm getNet]
-    set outer [odb::dbNet_create $block $name]
+    if {[$inner getName] eq $port} {
+        $inner rename net_$name
+    }
+    set outer [odb::dbNet_create $block $port]
+    if {$outer eq "NULL"} {
+        utl::error FLW 954 "a net named $port stands apart from its port"
+    }
     set buffer [odb::dbInst_create $block $master $name]
     $bterm disconnect
     $bterm connect $outer
