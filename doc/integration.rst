@@ -147,30 +147,33 @@ it on M5 (x 160.812 um). The top drives the slices' ``clk`` pins from its own
 trunk, so the chip delivers each clock to one pin and balances nothing inside.
 Latency is counted from the pin, with extracted parasitics and propagated
 clocks, one corner a session (``build/skoll_warp/clock_rows_slow.txt`` and
-``clock_rows_fast.txt``, layout run 9). The typical corner was not reported.
+``clock_rows_fast.txt``, written by ``make layout-skoll_warp``). The typical
+corner was not reported.
 
 ========  ===========  ======  =========  =====  =====  =====  =========
 ports     clock        corner  registers  min    mean   max    from mean
 ========  ===========  ======  =========  =====  =====  =====  =========
-``fab_``  ``clk``      SS      645        748.4  755.1  760.6  6.7
-``fab_``  ``clk``      FF      645        497.8  503.9  508.0  6.1
-``pix_``  ``clk``      SS      243        751.8  757.5  763.1  5.7
-``pix_``  ``clk``      FF      243        502.5  505.2  509.2  4.0
-``csr_``  ``reg_clk``  SS      77         64.0   66.8   68.8   2.8
-``csr_``  ``reg_clk``  FF      77         36.7   39.0   40.4   2.4
+``fab_``  ``clk``      SS      645        701.6  707.6  712.2  6.0
+``fab_``  ``clk``      FF      645        480.1  485.7  489.6  5.5
+``pix_``  ``clk``      SS      243        703.4  709.0  713.7  5.6
+``pix_``  ``clk``      FF      243        482.3  487.2  491.3  4.8
+``csr_``  ``reg_clk``  SS      77         85.4   86.7   88.0   1.3
+``csr_``  ``reg_clk``  FF      77         48.7   50.1   51.4   1.4
 ========  ===========  ======  =========  =====  =====  =====  =========
 
 Latency is in ps from the clock pin to the registers behind each port group.
 The last column gives the farthest register from the group's mean.
 
-Over all ``clk`` registers of the spine and the slices (with the slice's
-insertion delay of 232.9 ps at SS and 143.1 ps at FF from its views), the
-latency runs from 736.8 to 803.5 ps at SS (66.7 ps of skew) and from 494.3 to
-542.9 ps at FF (48.5 ps). The spine's registers are balanced to the slices'
-registers, whose clock passes the trunk to the slice pin and then the slice's
-own tree. The chip sees the latency in the top's
-Liberty as clock-to-output: ``fab_req_valid`` leaves 902 ps after ``clk`` at SS
-and 575 ps at FF, at the least load of its tables.
+The trunk has one tap for each slice row. The mean latency of a row's spine
+registers is 707.1, 720.6, 724.1 and 708.8 ps at SS from the north, and the
+two slices of a row receive their clock within 4.4 ps of each other. Over all ``clk``
+registers of the spine and the slices (with the slice's insertion delay of
+268.4 ps at SS and 164.7 ps at FF from its views), the latency runs from
+682.7 to 745.4 ps at SS (62.7 ps of skew) and from 474.1 to 530.4 ps at FF
+(56.3 ps). The chip sees the latency in the top's Liberty as
+clock-to-output: ``fab_req_valid`` leaves 824 to 831 ps after ``clk`` at SS
+and 549 to 550 ps at FF (late arcs, at the least load and clock slew of the
+tables).
 
 Resets
 ------
@@ -227,11 +230,12 @@ Port budgets
 Every input and output delay counts from the mean clock arrival at the
 block's registers, not from the clock pin: the constraints name the register
 whose arrival is nearest the mean at every corner as the reference pin. In
-layout run 9 that is ``u_vtx_bcast_r.vtx_col[3]$_DFF_P_/CLK`` for ``clk`` and
-``u_csr.port_wdata[16]$_DFF_P_/CLK`` for ``reg_clk`` at the top, and
-``u_interp.g_cell[3].pixel_vertex[38]$_DFF_P_/CLK`` in the slice. The
-outside time is thus measured against a clock that arrives some 755 ps (SS)
-after the ``clk`` pin, as in the latency table above. The chip's registers at
+the release build that is ``u_vtx_pipe_r3.g_data.data_q[116]$_DFF_P_/CLK``
+for ``clk`` and ``u_csr.port_wdata[9]$_DFF_P_/CLK`` for ``reg_clk`` at the
+top, and ``u_interp.g_store_slot[1].g_store_column[7].vertex[86]$_DFF_P_/CLK``
+in the slice. The layout flow chooses them again on each build. The outside
+time is thus measured against a clock that arrives some 708 ps (SS) after the
+``clk`` pin, as in the latency table above. The chip's registers at
 the far end of each path must be clocked with that latency, or the budget
 moves by the difference.
 
@@ -276,8 +280,14 @@ Hand-off files
 and a read-back of every LEF and Liberty in OpenROAD). Each timing view and
 each mode's constraints are written in a session of its own, and the timing
 views are written without port drivers, which would otherwise count into
-every arc. A view that cannot be written stops the target. On two cores it
-took 1 min 43 s for both levels of layout run 9, checks included.
+every arc. A view that cannot be written stops the target. It took 1.0 min
+for both levels in the release run, checks included.
+
+The LEF and Liberty views of both levels are also committed, in
+``views/LEVEL/``. ``make views`` copies them from ``build/handoff/`` after a
+``make handoff``, and every whole sign-off run holds the committed views to
+those just built (Liberty figures within 1% or 0.5 ps). The netlists, GDS,
+SPEF and constraints are not committed and must be built.
 
 =====================  =========================================================
 file                   contents
