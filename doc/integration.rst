@@ -4,9 +4,9 @@ Skoll-WARP integration notes
 The chip places Skoll-WARP as one hard block, the top level ``skoll_warp``,
 343.062 x 1095.660 um. The block holds the spine and eight copies of one
 hardened warp slice (``warp_slice``, 132.894 x 264.870 um), four on each side
-of the spine. Every figure below comes from layout run 9 (slice from 4803a6e,
-top from 8ab5192) unless another run is named, and will be updated after the
-next layout run.
+of the spine. Every figure below comes from the release build of 56c454d
+(layout run 11, made by ``make signoff`` in a fresh clone) and its whole
+sign-off runs, unless another run is named.
 
 Slices
 ------
@@ -135,8 +135,9 @@ gives 154 VDD bumps (7 columns, 22 rows), each over two VDD M9 straps, and
 ``flow/scripts/bump_sources.py`` writes the plan from the routed DEF as
 sign-off's power sources (``signoff/skoll_warp_bumps.toml``), three points
 along each strap under a pad. With these sources the top's static drop was
-1.10% on VDD and 1.36% on VSS (top whole sign-off run 5), within the top's
-share of 1.7%, and the slice's own was 0.55% and 0.47% (slice whole run 4).
+1.00% on VDD and 1.39% on VSS, within the top's share of 1.7%, and the
+slice's own was 0.55% on each rail, within its 0.8%. Both rest on the
+specification's estimates of the banks' and mesh memories' power.
 The chip's bumps must land on the same straps, at this pitch or finer.
 
 Clocks
@@ -229,11 +230,16 @@ Port budgets
 
 Every input and output delay counts from the mean clock arrival at the
 block's registers, not from the clock pin: the constraints name the register
-whose arrival is nearest the mean at every corner as the reference pin. In
-the release build that is ``u_vtx_pipe_r3.g_data.data_q[116]$_DFF_P_/CLK``
-for ``clk`` and ``u_csr.port_wdata[9]$_DFF_P_/CLK`` for ``reg_clk`` at the
-top, and ``u_interp.g_store_slot[1].g_store_column[7].vertex[86]$_DFF_P_/CLK``
-in the slice. The layout flow chooses them again on each build. The outside
+whose arrival is nearest the mean as the reference pin. They pick it each
+time they are read, on the database and parasitics then loaded, so two
+sessions can name different registers of nearly equal arrival. In the
+release build the hand-off SDC names
+``u_collect_l.g_fifo[5].entry[4]$_DFF_P_/CLK`` for ``clk`` and
+``u_csr.port_req$_SDFF_PP0_/CLK`` for ``reg_clk`` at the top, and
+``u_dir.hi_ty[7]$_DFFE_PP_/CLK`` in the slice. The layout's final step had
+named ``u_vtx_pipe_r3.g_data.data_q[116]$_DFF_P_/CLK``,
+``u_csr.port_wdata[9]$_DFF_P_/CLK`` and
+``u_interp.g_store_slot[1].g_store_column[7].vertex[86]$_DFF_P_/CLK``. The outside
 time is thus measured against a clock that arrives some 708 ps (SS) after the
 ``clk`` pin, as in the latency table above. The chip's registers at
 the far end of each path must be clocked with that latency, or the budget
@@ -314,12 +320,28 @@ of the final layout, and sign-off also extracts a single set for every corner.
 Not signed off
 --------------
 
-The slice's sign-off run passes (slice whole run 4). The top's ends SIGNOFF
-OPEN on one item alone, its DRC row for M4.W.3 (top whole run 5, 9,590
-markers). The sign-off command's DRC does not draw the pins of the
-``fakeram_256x128`` banks nested in the slice GDS, so the slice grid's vias on
-those M4 supply pins read as narrow M4. The slice's own run draws the pins and
-passes. ``make check-nested-pins`` stands in: it finds every marker on a bank
-pin, and fails when the markers are moved 0.2 um off them. Two project items
-stay open beside it, mutants that survive at the top and the directed run's
-vertex loading. None of them changes the hand-off files.
+The slice's whole sign-off run passes. The top's ends SIGNOFF OPEN on one
+item alone, its DRC row for M4.W.3 (9,642 markers). The sign-off command's
+DRC does not draw the pins of the ``fakeram_256x128`` banks nested in the
+slice GDS, so the slice grid's vias on those M4 supply pins read as narrow
+M4. The slice's own run draws the pins and passes. ``make check-nested-pins``
+stands in: it finds every marker on a bank pin, and fails when the markers
+are moved 0.2 um off them. The top's release run, which excuses no pending
+item, has not been run on this build. Two project items stay open beside
+it, four mutants that survive at the top and the directed run's vertex
+loading. None of them changes the hand-off files.
+
+The sign-off runs leave some things out, and say so in their notes:
+
+- Equivalence of the routed netlists with the RTL is checked with
+  ``scan_en`` at 0 only. Scan shift is simulated through every chain instead.
+- In the slice, 448 of 44,669 compare points of the rtl check rest on 20,000
+  random cycles rather than a proof.
+- DRC runs on a fifth of the die's 10 um windows (76 of 378 in the slice,
+  770 of 3,850 at the top), and markers in rules that stock blocks also
+  break are not judged.
+- The kit has no LVS deck. The GDS's metal and vias are traced to the cells'
+  pins, and no device is extracted.
+- The memories' timing views are typical only, and their power is the
+  specification's estimate, so paths through them, power and IR drop are
+  estimates.
