@@ -14,44 +14,42 @@ register port.
 The picture is the routed top level, with the slices as their abstracts
 (`make -f tools/pnr.mk picture-skoll_warp PICTURE_SOURCE=build/skoll_warp/final.def PICTURE_PNG=doc/images/skoll_warp_routed.png PICTURE_WIDTH=240`).
 
-**Status: not signed off.** Layout run 10 (d9ca904: scan chains reordered by
-clock leaf, the top's clock trunk and tap trim, the directory's dead state
-removed) meets setup and hold at both levels in the flow's reports (slice
-+17.4 / +14.1 ps, top +17.0 / +14.0 ps) and rebuilds identically in two clean
-folders, but has no sign-off run yet (`runs/10-closure-rebuild.rst`). The
-figures below are those of run 9. Both levels are routed to GDS, the slice's GDS
-merged into the top's, and the RTL is frozen at 618cb7f (`doc/spec.rst`,
-RTL freeze). The latest whole sign-off runs, made with `--record`
-(`runs/signoff.csv`), are on layout run 9 and are described in
-`runs/09-slice-pass.rst`. The slice's run is SIGNOFF PASS. The top's is
-SIGNOFF OPEN on one item alone, a fault of the sign-off command itself: its
-DRC does not draw the pins of the banks nested in the slice GDS, and
-`make check-nested-pins` stands in for it. What stays open stands in
+**Status: release 1.0, not signed off at the top.** Every figure below comes
+from one build of 56c454d, made by `make signoff SIGNOFF_FLAGS=--record` as
+one command in a fresh clone with an empty build folder (layout run 11,
+`runs/11-release.rst`). The RTL is frozen at 618cb7f (Skoll-WARP specification,
+RTL freeze), apart from the later fixes named there. The slice's whole sign-off
+run is SIGNOFF PASS. The top's is SIGNOFF OPEN on one item alone, a fault of
+the sign-off command itself: its DRC does not draw the pins of the banks
+nested in the slice GDS, so 9,642 markers of rule M4.W.3 lie on those pins,
+and `make check-nested-pins` stands in for it. What stays open stands in
 `signoff/pending`.
 
 ## Targets and results
 
-Figures are from the commit named in each row; runs are listed in `runs/index.rst`.
+Every figure is from the release build of 56c454d and its whole sign-off runs
+(slice and top, `runs/signoff.csv`), unless the row names another run.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| clock at SS (0.63 V, 100 C) | 909 ps | slice +24.4 ps, top +4.8 ps worst setup slack in sign-off (extracted parasitics, propagated clocks, 5% derates, 30 ps uncertainty; the top with the slice's timing views) | slice whole run 4, 176f830; top whole run 5, 90dcdbe; both on layout run 9 |
-| hold at FF | no violation at FF | slice +13.2 ps, top +8.3 ps in sign-off | as above |
-| flat timing, eight contexts | every slice port group met in all eight contexts | met: every slice port group and the top's own paths at SS and FF in func and shift (worst: the slice's own setup +7.1 ps, the top's own hold +6.4 ps) | flat run 5 on layout run 9, 8ab5192 |
-| budget revision | exactly one, from flat port slack | done once from flat run 1; `doc/budgets.rst` | 9ea66b7 |
-| modes | func and shift, full scan, clock gating | both modes constrained; slice 8 chains of 1,808 to 1,809 flops, top 4 `clk` chains of 1,882 to 1,883 and one `reg_clk` chain of 79; shift through all 69 chains simulated on the routed netlists | layout run 9, 8ab5192 |
-| starting utilization | 53% in each slice | 52.8% (cells, taps and banks in 132.894 x 264.870 um) | layout run 9, 4803a6e |
-| slice outline | aspect 1.5 to 2, long edge on the spine, pins on that edge | aspect 1.99, all 510 signal pins on the east edge on M4 and M6 | layout run 9, 4803a6e |
-| channels between slices | at most 12 um | 12.0 um | layout run 9, 8ab5192 |
-| M6 reservation | a third of the tracks over each slice | six bands of 14.6 um, 33% of the slice height, free of slice and top metal | layout run 9, 8ab5192 |
-| SLVT share | at most 28% of cells | slice 10.9%, top 12.5% (routed layouts) | layout run 9 |
-| static IR drop | 2.5% per rail (0.8% slice, 1.7% top) | slice 0.55% VDD, 0.47% VSS; top 1.10% VDD, 1.36% VSS | slice whole run 4, top whole run 5 |
-| sustained rate | at least 1.9 pixels a cycle over one band of both eyes | 1.9012 (1.9151 with a 200-cycle fabric) | sign-off bench, 176f830 |
-| fill latency | at most 9 cycles | 8, every slice, beats in all four slot phases | latency monitors, 176f830 |
-| output latency | at most 6 cycles | 5, every slice | latency monitors, 176f830 |
-| cells | about 206,000 in all | 344,281 synthesized over all levels (a slice of 40,734 and a top of 18,500) | top whole run 5, 90dcdbe |
-| mutants | 26 of 30, 14 of 20 in control logic (85% in the slice's own draw) | top 28 of 30 and 18 of 20; slice 26 of 30 and 20 of 20 in its own draw, with the slice bench (25 of 30 by the top-level bench alone, which is what a release counts) | top whole run 5; slice whole run 4 |
-| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top SIGNOFF OPEN (the DRC tool row only); see `runs/09-slice-pass.rst` | slice 176f830, top 90dcdbe |
+| clock at SS (0.63 V, 100 C) | 909 ps | worst setup slack in sign-off: slice +22.7 ps, top +22.3 ps (extracted parasitics, propagated clocks, 5% derates, 30 ps uncertainty; the top with the slice's timing views) | whole sign-off runs |
+| hold at FF | no violation at FF | slice +13.6 ps, top +13.9 ps in sign-off | whole sign-off runs |
+| flat timing, eight contexts | every slice port group met in all eight contexts | met: every slice port group and the top's own paths at SS and FF in func and shift (worst: the slice's own setup +17.4 ps, the top's own hold +3.0 ps, a port group's setup +221.0 ps) | `make flat-timing` in the release build |
+| budget revision | exactly one, from flat port slack | done once from flat run 1 (9ea66b7); `doc/budgets.rst` gives the slack per port group in each context of the release build | release build |
+| modes | func and shift, full scan, clock gating | both modes constrained; slice 8 chains of 1,613 to 1,934 flops, top 4 `clk` chains of 1,824 to 1,988 and one `reg_clk` chain of 79; shift through all 69 chains simulated on the routed netlists | `make scan-shift` in the release build |
+| starting utilization | 53% in each slice | 52.7% of the frozen outline (132.894 x 264.870 um) under cells, taps and banks; 59.3% after routing | `make check-layout`, slice sign-off |
+| slice outline | aspect 1.5 to 2, long edge on the spine, pins on that edge | aspect 1.99, all 510 signal pins on the east edge on M4 and M6 | `make check-layout` |
+| channels between slices | at most 12 um | 12.0 um, as placed by the floorplan | `make check-layout` |
+| M6 reservation | a third of the tracks over each slice | six bands of 14.6 um, 33% of the slice height, free of slice and top metal | `make check-layout` |
+| SLVT share | at most 28% of cells | slice 13.5%, top 18.0% (routed layouts) | `make check-layout` |
+| static IR drop | 2.5% per rail (0.8% slice, 1.7% top) | slice 0.55% VDD, 0.55% VSS; top 1.00% VDD, 1.39% VSS | whole sign-off runs |
+| sustained rate | at least 1.9 pixels a cycle over one band of both eyes | 1.9012 (1.9151 with a 200-cycle fabric) | sign-off bench |
+| fill latency | at most 9 cycles | 8, every slice, beats in all four slot phases | `make latency` |
+| output latency | at most 6 cycles | 5, every slice | `make latency` |
+| cells | about 206,000 in all | 342,433 synthesized over all levels (a slice of 40,503 and a top of 18,500) | whole sign-off runs |
+| mutants | 26 of 30, 14 of 20 in control logic | slice 26 of 30 and 18 of 20 by the top-level bench alone (27 of 30 and 19 of 20 with the slice bench); top 28 of 30 and 18 of 20 | whole sign-off runs |
+| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top SIGNOFF OPEN (the DRC tool row only); see `runs/11-release.rst` | whole sign-off runs |
+| release bars | `signoff run --release` passes | @RELEASE@ | `runs/11-release.rst` |
 
 The cell count is far above the plan's estimate: registers are most of it
 (14,469 in each slice and 7,621 in the top), see `runs/01-first-synthesis.rst`.
@@ -64,34 +62,52 @@ Closed: specification, interface specification and review table; protocol
 models; reference model; full RTL of both levels, frozen; the top-level bench
 with the sustained-rate figure; the slice bench through band 37; latency
 monitors; constraints by mode; both levels synthesized, placed, given clock
-trees, routed and written to GDS, the slice's views written from its routed
-layout; flat timing in all eight contexts and the one budget revision; scan
-shift and four-state reset simulations on the routed netlists; the frame-end
-test (two whole frames without a reset, `make frame-end`); CI with coverage;
-the slice's whole sign-off (SIGNOFF PASS); the top's tap balance after its
-tree, and its setup and hold ECO on exact parasitics, as the last step of its
-flow.
+trees, routed and written to GDS; flat timing in all eight contexts and the
+one budget revision; scan shift and four-state reset simulations on the
+routed netlists; the frame-end test; CI with coverage; the hand-off views and
+the integration notes; the slice's whole sign-off (SIGNOFF PASS); a build
+that repeats exactly in two clean folders.
 
 Open, in `signoff/pending` with their reasons and figures: the top's DRC on
 the banks nested in the slice GDS, a fault of the sign-off command that
-`make check-nested-pins` stands in for (tried again with the command at 1.6d,
-9,590 markers, all on those pins); the survivors at the top, which passes its
-bars; the directed run's vertex loading.
-Known weaknesses: the top's setup margin at SS is 4.8 ps, on the fabric
-inputs, whose paths lose about 75 ps to the 5% derates on about 740 ps of
-clock latency, most of which the slice's insertion delay sets; the taps are
-balanced on placement estimates, and after routing rows 0 and 3 still read
-about 25 ps ahead of rows 1 and 2; the slice needs about 10,500 hold buffers,
-mostly on scan hops; twelve flops at the top clear asynchronously and are on
-no scan chain; the directory's stale-fill state is no longer reachable and
-leaves branches that no test can reach; the slice's mutant bar is met only
-with the slice bench, which a release does not count (25 of 30 by the
-top-level bench alone); the top-level bench cannot reach band 12 (vertex
-credits, cell-row change) within its time budget, which only the frame-end
-run (about 40 minutes, outside CI) does; the bench's runs take about 65 s
-with the slice bench, over the 40 s aim; the rate margin over the goal is
-about 15 cycles in 24,237; the slice's cell count changed from 40,215 to 40,734 with the port budget
-revision, which synthesis reads (`runs/10-closure-rebuild.rst`).
+`make check-nested-pins` stands in for (9,642 markers, all on those pins, and
+the check fails on markers moved off them); four mutants that survive at the
+top, which passes its bars; the directed run's vertex loading. The top's
+release run on this build has not been run yet, and will fail on the DRC row,
+which a release does not excuse.
+
+Known weaknesses: twelve flops at the top (the reset synchronizers and
+four port flops) clear asynchronously and are on no scan chain; equivalence
+and the rtl check compare with `scan_en` at 0 only, and 448 of the slice's
+44,669 compare points rest on random simulation; DRC is judged on a fifth of
+the die's windows; the memories' timing views are typical only and their
+power is the specification's estimate; the top-level bench cannot reach band
+12 (vertex credits, cell-row change) within its time budget, which only the
+frame-end run (40 to 50 minutes, outside CI) does; the rate margin over the
+goal is about 15 cycles in 24,237; the hand-off SDC and the layout's own
+constraints name different reference registers of nearly equal clock arrival
+(Skoll-WARP integration notes, Port budgets). The bench's runs take 25.9 s
+together at the top and 29.3 s for the slice, within the 40 s aim.
+
+## Hand-off
+
+`make handoff` writes the views of both levels from the routed databases into
+`build/handoff/LEVEL/`: GDS (the top's with the slice placed in it eight
+times), LEF, Liberty at SS, TT and FF, the routed netlist, SPEF and the SDC of
+each mode. The LEF and Liberty views are also committed in `views/`, and
+every whole sign-off run compares them with those just built. After a change
+that moves them, `make handoff views` rebuilds and copies them. The
+Skoll-WARP integration notes give the pins, the reserved M6 bands, the power
+pins and bump plan, clocks, resets, programming order and port budgets, and
+the Slice port budgets document records the one budget revision and the flat
+slack of the release build.
+
+From a fresh clone:
+
+```
+make all        # synthesis and layout of both levels, about 15 minutes
+make handoff    # every view of both levels, about 2 minutes
+```
 
 ## Layout of the repository
 
@@ -106,6 +122,7 @@ revision, which synthesis reads (`runs/10-closure-rebuild.rst`).
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `tests/` | project checks: model tests, latency monitors, other sizes, floorplan check, CI driver |
+| `views/` | the LEF and Liberty views of both levels, generated by `make handoff` and copied by `make views` |
 | `runs/` | run table and run records |
 
 ## Building and testing
