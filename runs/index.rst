@@ -27,6 +27,8 @@ run  level       commit   stage      WNS (ps)        TNS (ns)   hold (ps)  overf
 9    skoll_warp  8ab5192  GDS        +4.2            0          +3.4       140       0    375,879
 10   warp_slice  d9ca904  GDS        +17.4           0          +14.1      n/a       0    35,200
 10   skoll_warp  d9ca904  GDS        +17.0           0          +14.0      n/a       0    375,879
+11   warp_slice  56c454d  GDS        +17.4           0          +14.1      n/a       0    35,200
+11   skoll_warp  56c454d  GDS        +17.0           0          +14.0      n/a       0    375,879
 ===  ==========  =======  =========  ==============  =========  =========  ========  ===  =========
 
 Placement figures are before and after the placement repair stage, and
@@ -58,3 +60,6 @@ Records
   slice bench through band 37, and the slice's first SIGNOFF PASS.
 - ``10-closure-rebuild.rst``: the release runs of run 9, the scan reorder
   by clock leaf, the top's clock changes, the repeatable build and run 10.
+- ``11-release.rst``: run 11, the release build of 56c454d by one
+  ``make signoff`` in a fresh clone, the scan port net fix that it called
+  for, the release runs and the figures before and after the closure work.

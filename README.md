@@ -49,7 +49,7 @@ Every figure is from the release build of 56c454d and its whole sign-off runs
 | cells | about 206,000 in all | 342,433 synthesized over all levels (a slice of 40,503 and a top of 18,500) | whole sign-off runs |
 | mutants | 26 of 30, 14 of 20 in control logic | slice 26 of 30 and 18 of 20 by the top-level bench alone (27 of 30 and 19 of 20 with the slice bench); top 28 of 30 and 18 of 20 | whole sign-off runs |
 | sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top SIGNOFF OPEN (the DRC tool row only); see `runs/11-release.rst` | whole sign-off runs |
-| release bars | `signoff run --release` passes | @RELEASE@ | `runs/11-release.rst` |
+| release bars | `signoff run --release` passes | slice SIGNOFF PASS (26 of 30 and 18 of 20 mutants by the top-level bench alone); top not yet run on this build, and bound to fail on the DRC tool row | `runs/11-release.rst` |
 
 The cell count is far above the plan's estimate: registers are most of it
 (14,469 in each slice and 7,621 in the top), see `runs/01-first-synthesis.rst`.
