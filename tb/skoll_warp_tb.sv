@@ -344,6 +344,7 @@ module skoll_warp_tb;
     #(random_range(random_state, 1, 800) * 1ps);
     frame_running = 1'b0;
     rst_n = 1'b0;
+    staged_known = 1'b0;
     repeat (cycles) @(posedge clk);
     @(negedge clk);
     if (cycles >= RESET_CYCLES && csr_ack && reg_rst_n)
@@ -938,24 +939,32 @@ module skoll_warp_tb;
   // TEST: DIRECTED
   // The stairs mesh drops one tile row a block and moves half a source pixel a pixel, so that in every slice
   // block 0 reads only tile (m, 0), block 1 reads (m, 0) and (m, 1) and its box also holds tile column m + 1,
-  // which its footprints never read. The vertices outside the cells of the first blocks are not loaded.
+  // which its footprints never read. One channel runs two lines below the other two, and it is red, green,
+  // blue and red again in strips 0 to 3, so that in block 1 that channel alone reads (m, 1) for some pixels.
+  // The vertices outside the cells of the first blocks are not loaded.
   localparam int STAIRS_COLUMNS = 4;
   localparam int WIDE_COLUMNS = 3;
+  localparam int SWEEP_COLUMNS = 2;
   localparam int LOWER_LATENCY = 640;
   localparam int UNREAD_LATENCY = 700;
   localparam int REQUEST_HOLD = 250;
   localparam int LONG_RESET_CYCLES = 2000;
+  localparam real LEAD_LINES = 2.0;
+
+  function automatic int column_strip(int column);
+    return column <= 6 ? 0 : column <= 14 ? 1 : column <= 21 ? 2 : 3;
+  endfunction
 
   function automatic void build_stairs(int eye);
     for (int row = 0; row < mesh_size; row++) begin
       for (int column = 0; column < mesh_size; column++) begin
-        int strip = column <= 6 ? 0 : column <= 14 ? 1 : column <= 21 ? 2 : 3;
+        int strip = column_strip(column);
         real local_x = 96.0 * column - 720.0 * strip;
         real x = 16.0 * (20 + 40 * strip) + 6.45 + 0.5 * local_x;
         real y = -13.5 + local_x + 96.0 * row;
         for (int channel = 0; channel < channel_count; channel++) begin
           mesh[eye][row][column][2 * channel] = fixed(x);
-          mesh[eye][row][column][2 * channel + 1] = fixed(y);
+          mesh[eye][row][column][2 * channel + 1] = fixed(channel == strip % 3 ? y + LEAD_LINES : y);
         end
       end
     end
@@ -977,25 +986,25 @@ module skoll_warp_tb;
   // Strip 0 on one source column, one line higher for each pixel to the right and seven lower for each line.
   // Block 0's box is one tile column and eight tile rows, and block 1's box is one row higher, so its only new
   // tile takes the entry of the tile requested just before it. Block 1 must wait for that tile's own beats.
+  // The tile one row above the bottom of block 0's box comes late, so that block 0's pixels that read it must
+  // wait for its own beats while the tiles before it are filled.
   function automatic void build_ladder(int eye);
     for (int row = 0; row < 2; row++) begin
       for (int column = 0; column < 2; column++) begin
         real y = 51.5 + 672.0 * row - 96.0 * column;
         for (int channel = 0; channel < channel_count; channel++) begin
-          mesh[eye][row][column][2 * channel] = fixed(86.5);
+          mesh[eye][row][column][2 * channel] = fixed(70.5);
           mesh[eye][row][column][2 * channel + 1] = fixed(y);
         end
       end
     end
   endfunction
 
-  function automatic void check_ladder(int eye);
+  function automatic void check_ladder(int eye, output int tile, output int bottom);
     int x_low;
     int x_high;
     int y_low;
     int y_high;
-    int tile;
-    int bottom;
     block_box(eye, 0, 0, 0, x_low, x_high, y_low, y_high);
     tile = x_low / tile_width;
     bottom = y_high / 8;
@@ -1007,6 +1016,48 @@ module skoll_warp_tb;
                      y_low / 8, y_high / 8));
     if (!footprint_reads(eye, 0, 0, 1, tile, bottom - 8))
       fail($sformatf("ladder mesh: block 1 never reads tile (%0d, %0d)", tile, bottom - 8));
+    if (!footprint_reads(eye, 0, 0, 0, tile, bottom - 1))
+      fail($sformatf("ladder mesh: block 0 never reads tile (%0d, %0d)", tile, bottom - 1));
+  endfunction
+
+  // Sixteen source pixels a pixel across and eight down, so that the box of every block is the whole window of
+  // the directory, 128 x 64 source pixels, and each footprint lies inside one tile. The next block takes every
+  // entry again for a tile of its own, which it can do only after this block has released them. Block 0 of each
+  // strip covers the tiles that the stairs mesh read there, now from another buffer, so that an entry that is
+  // valid without a fill of its own hits a tile of an earlier frame.
+  function automatic void build_sweep(int eye);
+    for (int row = 0; row < mesh_size; row++) begin
+      for (int column = 0; column < mesh_size; column++) begin
+        int strip = column_strip(column);
+        real x = 16.0 * (96.0 * column - 720.0 * strip) + 16.0 * (16 + 40 * strip) + 6.5;
+        real y = 8.0 * 96.0 * row + 2.5;
+        for (int channel = 0; channel < channel_count; channel++) begin
+          mesh[eye][row][column][2 * channel] = fixed(x);
+          mesh[eye][row][column][2 * channel + 1] = fixed(y);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_sweep(int eye);
+    int x_low;
+    int x_high;
+    int y_low;
+    int y_high;
+    int next_x;
+    for (int strip = 0; strip < 4; strip++) begin
+      next_x = -1;
+      for (int column = 0; column < SWEEP_COLUMNS; column++) begin
+        block_box(eye, strip, 0, column, x_low, x_high, y_low, y_high);
+        if (x_high / tile_width - x_low / tile_width + 1 != window_columns || y_low / 8 != 0 || y_high / 8 != 7)
+          fail($sformatf("sweep mesh: block %0d of eye %0d strip %0d has tiles %0d to %0d, rows %0d to %0d", column, eye, strip,
+                         x_low / tile_width, x_high / tile_width, y_low / 8, y_high / 8));
+        if (next_x >= 0 && x_low / tile_width != next_x)
+          fail($sformatf("sweep mesh: block %0d of eye %0d strip %0d starts at tile %0d, expected %0d", column, eye, strip,
+                         x_low / tile_width, next_x));
+        next_x = x_high / tile_width + 1;
+      end
+    end
   endfunction
 
   task automatic test_directed();
@@ -1017,6 +1068,8 @@ module skoll_warp_tb;
     int tile;
     int unread_x;
     int unread_y;
+    int ladder_x;
+    int ladder_y;
     int pixels;
     int wide;
     int over;
@@ -1040,6 +1093,8 @@ module skoll_warp_tb;
           fail($sformatf("stairs mesh: block 0 of eye %0d strip %0d covers more than tile (%0d, 0)", eye, strip, tile));
         if (!footprint_reads(eye, strip, 0, 1, tile, 1) || footprint_reads(eye, strip, 0, 0, tile, 1))
           fail($sformatf("stairs mesh: tile (%0d, 1) of eye %0d strip %0d is not first read in block 1", tile, eye, strip));
+        if (!footprint_alone(eye, strip, 0, 1, strip % 3, tile, 1))
+          fail($sformatf("stairs mesh: channel %0d of eye %0d strip %0d never reads tile (%0d, 1) alone", strip % 3, eye, strip, tile));
         u_fabric.add_slow(tile_address(eye, tile, 1), LOWER_LATENCY);
       end
     end
@@ -1082,7 +1137,7 @@ module skoll_warp_tb;
     end
     if (wide == 0 || over == 0)
       fail($sformatf("wide mesh gives %0d blocks of %0d tile columns and %0d of %0d", wide, window_columns, over, window_columns + 1));
-    check_ladder(0);
+    check_ladder(0, ladder_x, ladder_y);
     survey_span(0, 4 * WIDE_COLUMNS);
     $display("frame 2: %0d blocks span %0d tile columns, %0d blocks span %0d, span errors in blocks %0d to %0d",
              wide, window_columns, over, window_columns + 1, span_first, span_last);
@@ -1095,6 +1150,7 @@ module skoll_warp_tb;
     if (footprint_reads(1, 0, 0, 1, unread_x, unread_y))
       fail($sformatf("stairs mesh: block 1 of the right eye reads tile (%0d, %0d)", unread_x, unread_y));
     u_fabric.add_slow(tile_address(3, unread_x, unread_y), UNREAD_LATENCY);
+    u_fabric.add_slow(tile_address(2, ladder_x, ladder_y - 1), LOWER_LATENCY);
     u_sink_right.watch_pixel = 4 * 64 + 63;
     u_fabric.hold_requests(REQUEST_HOLD);
     start_frame(2, 3, pixels, pixels);
@@ -1105,6 +1161,8 @@ module skoll_warp_tb;
     wait_targets();
     if (u_fabric.slow_done[0] == 0)
       fail("the unread tile was never requested");
+    if (u_fabric.slow_done[1] == 0)
+      fail("the late ladder tile was never requested");
     if (u_sink_right.watch_time <= u_fabric.slow_done_time[0])
       fail($sformatf("pixel 63 of block 1 of right strip 0 left at %0.3f ns, before its unread tile at %0.3f ns",
                      u_sink_right.watch_time, u_fabric.slow_done_time[0]));
@@ -1112,6 +1170,23 @@ module skoll_warp_tb;
       fail($sformatf("%0d span error blocks checked, expected %0d", u_sink_left.span_blocks, span_total));
     $display("frame 2: unread tile (%0d, %0d) back at %0.3f ns, the block's last pixel at %0.3f ns; request order checked for %0d left and %0d right requests",
              unread_x, unread_y, u_fabric.slow_done_time[0], u_sink_right.watch_time, walk_checked[0], walk_checked[1]);
+
+    // every entry of every slice taken twice, meshes loaded during the drain
+    u_fabric.clear_slow();
+    pulse_rst(RESET_CYCLES);
+    for (int eye = 0; eye < eye_count; eye++) begin
+      build_sweep(eye);
+      check_sweep(eye);
+      load_first_cells(eye);
+    end
+    while (reset_high_cycles < DRAIN_CYCLES + 64)
+      @(posedge clk);
+    csr_expect(REG_STATUS, 32'h0);
+    pixels = 64 * 4 * SWEEP_COLUMNS;
+    start_frame(4, 5, pixels, pixels);
+    wait_targets();
+    $display("cycle %0d, frame 3: %0d blocks a slice of %0d tiles each, request order checked for %0d left and %0d right requests",
+             cycle, SWEEP_COLUMNS, 8 * window_columns, walk_checked[0], walk_checked[1]);
   endtask
 
   // TEST: FRAME END

@@ -305,17 +305,36 @@ package warp_bench_pkg;
     return (x_high / tile_width - x_low / tile_width + 1 > window_columns) || (y_high / 8 - y_low / 8 + 1 > 8);
   endfunction
 
+  // Whether the footprint of one channel of output pixel (x, y) reads tile (tile_x, tile_y).
+  function automatic bit footprint_covers(int eye, int channel, int x, int y, int tile_x, int tile_y);
+    int xs = clamp((source_coordinate(eye, 2 * channel, x, y) >>> 6) - 1, 0, WIDTH - 4);
+    int ys = clamp((source_coordinate(eye, 2 * channel + 1, x, y) >>> 6) - 1, 0, HEIGHT - 4);
+    return tile_x >= xs / tile_width && tile_x <= (xs + 3) / tile_width && tile_y >= ys / 8 && tile_y <= (ys + 3) / 8;
+  endfunction
+
   // Whether any footprint of any channel of a block reads tile (tile_x, tile_y).
   function automatic bit footprint_reads(int eye, int strip, int band, int column, int tile_x, int tile_y);
     for (int pixel = 0; pixel < 64; pixel++) begin
       int x = STRIP_WIDTH * strip + 8 * column + pixel % 8;
       int y = 8 * band + pixel / 8;
-      for (int channel = 0; channel < channel_count; channel++) begin
-        int xs = clamp((source_coordinate(eye, 2 * channel, x, y) >>> 6) - 1, 0, WIDTH - 4);
-        int ys = clamp((source_coordinate(eye, 2 * channel + 1, x, y) >>> 6) - 1, 0, HEIGHT - 4);
-        if (tile_x >= xs / tile_width && tile_x <= (xs + 3) / tile_width && tile_y >= ys / 8 && tile_y <= (ys + 3) / 8)
+      for (int channel = 0; channel < channel_count; channel++)
+        if (footprint_covers(eye, channel, x, y, tile_x, tile_y))
           return 1'b1;
-      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Whether some pixel of a block reads tile (tile_x, tile_y) through the footprint of one channel and of no other.
+  function automatic bit footprint_alone(int eye, int strip, int band, int column, int lead, int tile_x, int tile_y);
+    for (int pixel = 0; pixel < 64; pixel++) begin
+      int x = STRIP_WIDTH * strip + 8 * column + pixel % 8;
+      int y = 8 * band + pixel / 8;
+      bit others = 1'b0;
+      for (int channel = 0; channel < channel_count; channel++)
+        if (channel != lead && footprint_covers(eye, channel, x, y, tile_x, tile_y))
+          others = 1'b1;
+      if (!others && footprint_covers(eye, lead, x, y, tile_x, tile_y))
+        return 1'b1;
     end
     return 1'b0;
   endfunction
