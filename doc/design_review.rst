@@ -201,7 +201,7 @@ Mutants that the top-level bench does not catch
 
 A release counts the slice's mutants that the top-level bench catches alone. In
 the slice's draw on the RTL without the directory's stale-fill state, it
-catches 26 of the 30 mutants and 18 of the 20 in control logic. The table gives
+catches 26 of the 30 mutants and 19 of the 20 in control logic. The table gives
 our answer for each of the others. Line numbers are those of that RTL.
 
 .. list-table::
@@ -222,13 +222,6 @@ our answer for each of the others. Line numbers are those of that RTL.
        such a run would take about 90 s, more than the time limit of a
        sign-off run and more than twice the budget of the whole bench. The
        slice bench reaches band 37 in about 10 s.
-   * - ``warp_tile_dir.sv:136``, bit 3 of the box number's next value
-       inverted (control draw)
-     - Caught by the slice bench, which checks ``treq_block`` on every
-       request. At the top the block number only orders the requests of
-       different slices. The bench checks the order of each slice's requests,
-       but not the deadline order between slices, which would need a model of
-       the arbiter's pending requests.
    * - ``warp_tile_cache.sv:291``, the pending flag of bank pair 0 is not
        cleared at the fill slot
      - No allowed input tells it apart. Every fill slot then writes the pair's
@@ -261,3 +254,20 @@ our answer for each of the others. Line numbers are those of that RTL.
        in the same way. Before it, no entry is allocated, since no box reaches
        the directory, and no entry fills, since the spine discards every beat
        during the drain and no slice requests a tile before frame start.
+
+The top's own draw leaves one survivor, ``spine_vertex_bcast.sv:45``, bit 0 of
+the slice number inverted where the left eye's broadcaster reads the credit
+counts, so that it checks slice 3's count for slice 2 and never slice 2's.
+Frame start gives every slice three credits, and the rows that it sends take
+the same from each, so the counts differ only after one slice has returned a
+credit that another has not. A slice returns its first credit when its pixel
+pass starts band 12 (cell row 1), at least 1,080 blocks of 64 footprints, or
+about 276,000 cycles, after the frame's first read. In ordinary traffic the
+collector's order lets slice 2 return each credit before slice 3, so the check
+that the mutant drops never decides. An input does tell the mutant apart: a
+mesh 8 pixels further left in strips 0 to 2 and a fabric that takes no request
+for 2,000 cycles when slice 2 asks for its first new tile of band 11's block
+88. Row 3 then goes out while slice 2 has no credit, and its block 89 comes out
+wrong. That run is about 295,000 cycles, 50 s on the RTL alone, which is more
+than the bench's budget for all its runs together, so the bench leaves it out
+and the mutant stays listed.

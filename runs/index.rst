@@ -63,3 +63,6 @@ Records
 - ``11-release.rst``: run 11, the release build of 56c454d by one
   ``make signoff`` in a fresh clone, the scan port net fix that it called
   for, the release runs and the figures before and after the closure work.
+- ``12-top-survivors.rst``: the directed run's new frames after the release,
+  which catch three of the top's four surviving mutants, with the bench runs,
+  gate simulation and mutants at bda4442 on the release build's files.
