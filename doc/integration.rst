@@ -327,8 +327,9 @@ slice GDS, so the slice grid's vias on those M4 supply pins read as narrow
 M4. The slice's own run draws the pins and passes. ``make check-nested-pins``
 stands in: it finds every marker on a bank pin, and fails when the markers
 are moved 0.2 um off them. The top's release run, which excuses no pending
-item, has not been run on this build. Two project items stay open beside
-it, four mutants that survive at the top and the directed run's vertex
+item, fails on this row alone, with the same 9,642 markers. Two project items
+stay open beside it, the mutants that survive at the top (four in the release
+build, one with the later bench of bda4442) and the directed run's vertex
 loading. None of them changes the hand-off files.
 
 The sign-off runs leave some things out, and say so in their notes:

@@ -145,11 +145,25 @@ and 18 of 20 by the top-level bench alone, coverage 99.4% of lines and 99.0%
 of branches by it, and the record check found the slice's 14 figures in
 ``runs/signoff.csv`` equal to the run's.
 
-The top's release run was not made on this build. A release runs every
-check, so it cannot leave out the DRC, which took 139 min of the top's whole
-run, and it had to follow the slice's. It will fail on the DRC tool row, as
-it did on run 9 (``10-closure-rebuild.rst``), since a release excuses no
-pending item.
+``signoff run signoff/skoll_warp.toml --release`` followed in the next
+session on the same build folder, from 21:45 to 00:17 (152 min, most of it
+the DRC on 770 of the die's 3,850 windows). It ended SIGNOFF FAIL with 30 checks
+passed and one failed, the DRC, on rule M4.W.3 alone (frozen, antenna and
+faults not applicable)::
+
+    FAIL  drc          3 of 4 items passed, 9147 s
+            fail rule/M4.W.3: 9642 of 'M4 vertical width may not be an even
+            integer multiple of its minimum width' ... stock blocks have none
+    SIGNOFF FAIL skoll_warp (not signed off): 30 passed; failed: drc
+
+This is the pending tool row, which a release does not excuse, as the run 10
+record showed on run 9. Its markers are the same 9,642 as the whole run's, in the
+same windows. ``make check-nested-pins`` on the release run's markers puts all
+9,642 on the M4 pins of ``fakeram_256x128`` in the eight slice placements
+(PASS), and the same markers moved 0.2 um fail it (9,642 elsewhere). Every
+other bar of the release holds: mutants 28 of 30 and 18 of 20, coverage 99.3%
+of lines and 98.9% of branches, the bench 31.2 s for all runs (beside another
+job), and the record check found all 17 figures in ``runs/signoff.csv``.
 
 Before and after
 ----------------
@@ -207,7 +221,7 @@ listed above.
 Not met
 -------
 
-- The top's ``signoff run --release`` was not run on this build (see
+- The top's ``signoff run --release`` fails on the DRC tool row alone (see
   Release runs).
 - The top is not signed off: its DRC row for M4.W.3 is a fault of the
   sign-off command, and ``make check-nested-pins`` stands in for it.

@@ -23,8 +23,11 @@ run is SIGNOFF PASS. The top's is SIGNOFF OPEN on one item alone, a fault of
 the sign-off command itself: its DRC does not draw the pins of the banks
 nested in the slice GDS, so 9,642 markers of rule M4.W.3 lie on those pins,
 and `make check-nested-pins` stands in for it. The slice's release run
-(`signoff run --release`) is SIGNOFF PASS; the top's has not been made on
-this build yet. What stays open stands in `signoff/pending`.
+(`signoff run --release`) is SIGNOFF PASS. The top's is SIGNOFF FAIL on that
+DRC row alone, since a release excuses no pending item, and every other bar
+holds. After the release, bda4442 changed the testbench alone, and the top's
+bench then catches 29 of 30 mutants (`runs/12-top-survivors.rst`). What stays
+open stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -48,9 +51,9 @@ Every figure is from the release build of 56c454d and its whole sign-off runs
 | fill latency | at most 9 cycles | 8, every slice, beats in all four slot phases | `make latency` |
 | output latency | at most 6 cycles | 5, every slice | `make latency` |
 | cells | about 206,000 in all | 342,433 synthesized over all levels (a slice of 40,503 and a top of 18,500) | whole sign-off runs |
-| mutants | 26 of 30, 14 of 20 in control logic | slice 26 of 30 and 18 of 20 by the top-level bench alone (27 of 30 and 19 of 20 with the slice bench); top 28 of 30 and 18 of 20 | whole sign-off runs |
+| mutants | 26 of 30, 14 of 20 in control logic | slice 26 of 30 and 18 of 20 by the top-level bench alone (27 of 30 and 19 of 20 with the slice bench); top 28 of 30 and 18 of 20. With the bench of bda4442: slice 26 of 30 and 19 of 20 by the top-level bench alone, top 29 of 30 and 20 of 20 | whole sign-off runs; `runs/12-top-survivors.rst` |
 | sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top SIGNOFF OPEN (the DRC tool row only); see `runs/11-release.rst` | whole sign-off runs |
-| release bars | `signoff run --release` passes | slice SIGNOFF PASS (26 of 30 and 18 of 20 mutants by the top-level bench alone); top not yet run on this build, and bound to fail on the DRC tool row | `runs/11-release.rst` |
+| release bars | `signoff run --release` passes | slice SIGNOFF PASS (26 of 30 and 18 of 20 mutants by the top-level bench alone); top SIGNOFF FAIL on the DRC tool row alone (30 checks passed) | `runs/11-release.rst` |
 
 The cell count is far above the plan's estimate: registers are most of it
 (14,469 in each slice and 7,621 in the top), see `runs/01-first-synthesis.rst`.
@@ -72,10 +75,9 @@ that repeats exactly in two clean folders.
 Open, in `signoff/pending` with their reasons and figures: the top's DRC on
 the banks nested in the slice GDS, a fault of the sign-off command that
 `make check-nested-pins` stands in for (9,642 markers, all on those pins, and
-the check fails on markers moved off them); four mutants that survive at the
-top, which passes its bars; the directed run's vertex loading. The top's
-release run on this build has not been run yet, and will fail on the DRC row,
-which a release does not excuse.
+the check fails on markers moved off them), which also fails the top's
+release run; one mutant that survives at the top, which passes its bars, and
+shows first at band 12; the directed run's vertex loading.
 
 Known weaknesses: twelve flops at the top (the reset synchronizers and
 four port flops) clear asynchronously and are on no scan chain; equivalence
@@ -88,7 +90,10 @@ frame-end run (40 to 50 minutes, outside CI) does; the rate margin over the
 goal is about 15 cycles in 24,237; the hand-off SDC and the layout's own
 constraints name different reference registers of nearly equal clock arrival
 (Skoll-WARP integration notes, Port budgets). The bench's runs take 25.9 s
-together at the top and 29.3 s for the slice, within the 40 s aim.
+together at the top and 29.3 s for the slice in the release build, within the
+40 s aim. With the directed frames of bda4442 they took 37.8 s at the top and
+40.9 s and 36.9 s in two runs for the slice, on a day when the release build's
+bench took 31.7 s and 29.9 s (`runs/12-top-survivors.rst`).
 
 ## Hand-off
 
