@@ -14,10 +14,10 @@ register port.
 The picture is the routed top level, with the slices as their abstracts
 (`make -f tools/pnr.mk picture-skoll_warp PICTURE_SOURCE=build/skoll_warp/final.def PICTURE_PNG=doc/images/skoll_warp_routed.png PICTURE_WIDTH=240`).
 
-**Status: release 1.0 build, not signed off at the top.** Every figure below comes
-from one build of 56c454d, made by `make signoff SIGNOFF_FLAGS=--record` as
-one command in a fresh clone with an empty build folder (layout run 11,
-`runs/11-release.rst`). The RTL is frozen at 618cb7f (Skoll-WARP specification,
+**Status: release 1.0 (56c454d), not signed off at the top.** Every figure below
+comes from one build of that commit, made by `make signoff SIGNOFF_FLAGS=--record`
+as one command in a fresh clone with an empty build folder (layout run 11,
+`runs/11-release.rst`), unless it names a later commit. The RTL is frozen at 618cb7f (Skoll-WARP specification,
 RTL freeze), apart from the later fixes named there. The slice's whole sign-off
 run is SIGNOFF PASS. The top's is SIGNOFF OPEN on one item alone, a fault of
 the sign-off command itself: its DRC does not draw the pins of the banks
