@@ -15,12 +15,7 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
 
-# Hold between flops on different leaves of one tree is repaired against the
-# skew below their common clock pin alone, so the repair stops if common path
-# pessimism removal is off.
-if {!$::sta_crpr_enabled} {
-    utl::error FLW 952 "common path pessimism removal is off"
-}
+source [file join [file dirname [info script]] crpr_required.tcl]
 set_opt_config -keep_port_buffers 1
 repair_timing_helper
 detailed_placement

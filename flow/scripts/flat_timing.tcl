@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] crpr_required.tcl]
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set started [clock seconds]

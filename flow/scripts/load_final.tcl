@@ -20,3 +20,4 @@ if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
 # parasitics picks it as sign-off does.
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
+source [file join [file dirname [info script]] crpr_required.tcl]

@@ -6,6 +6,7 @@ source $::env(FASTROUTE_TCL)
 global_route -allow_congestion -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/$::env(REPORT_STAGE)_congestion.rpt
 estimate_parasitics -global_routing
+source [file join [file dirname [info script]] crpr_required.tcl]
 set report $::env(REPORTS_DIR)/$::env(REPORT_STAGE)_routed_estimate.rpt
 set stream [open $report w]
 puts $stream "Timing of $::env(REPORT_STAGE) at the slow corner, global route parasitics, ideal clocks"

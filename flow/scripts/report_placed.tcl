@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_STAGE).odb 3_place.sdc
 estimate_parasitics -placement
+source [file join [file dirname [info script]] crpr_required.tcl]
 
 set report $::env(REPORTS_DIR)/$::env(REPORT_STAGE)_timing.rpt
 set stream [open $report w]

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] crpr_required.tcl]
+
 # ROUTER MARKERS LEFT AFTER DETAILED ROUTING
 # The router's last iterations can end with a marker where more nets meet
 # than there are tracks, such as a same-net jog of two stacked cuts. The nets

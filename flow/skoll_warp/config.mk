@@ -66,7 +66,7 @@ export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export PLACE_DENSITY = 0.5
 
 # TIMING REPAIR AFTER PLACEMENT
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/scripts/dont_use.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/scripts/place_repair.tcl
 
 # CLOCK TREE
 # The trunk script builds the trunk and its taps and lists the nets that get

@@ -60,7 +60,10 @@ export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export PLACE_DENSITY = 0.64
 
 # TIMING REPAIR AFTER PLACEMENT
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/scripts/dont_use.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/scripts/place_repair.tcl
+
+# TIMING REPAIR AT GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/crpr_required.tcl
 
 # CLOCK TREE
 # Timing repair runs in POST_CTS_TCL, after the constraints are read again
