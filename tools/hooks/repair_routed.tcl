@@ -2,6 +2,7 @@
 # nets go to faster layers first, such as the reset's way down the spine.
 # The step sets no cell restrictions of its own, so they are set here.
 set_dont_use $::env(DONT_USE_CELLS)
+source flow/scripts/crpr_required.tcl
 # Every port that switches keeps a buffer of its own. Without this, the
 # repair took the buffers off two of the slice's scan outputs.
 set_opt_config -keep_port_buffers 1
