@@ -636,8 +636,21 @@ top    69       slice k (l0 to l3 are 0 to 3, r0 to r3 are 4 to 7) uses
                 ``clk`` flops and chain 68 its ``reg_clk`` flops
 =====  =======  ======================================================
 
-A slice holds 14,469 flops, so its eight chains hold 1,808 or 1,809 each. The
-spine's four ``clk`` chains hold 1,882 or 1,883 and its ``reg_clk`` chain 79.
+The chains are first stitched by location after global placement, with a
+slice's 14,469 flops split evenly over its eight chains and the spine's
+``clk`` flops over its four. Once the clock trees are built, the chains are
+ordered again by clock leaf. The flops of a leaf that lie on several chains
+move to the chain that holds most of them, while that chain stays within
+2,000 flops. Inside a chain, a leaf's flops follow one another from the
+latest clock arrival down, and a leaf is followed by a sibling under the same
+clock buffer where there is one, and otherwise by the nearest leaf left. Each
+chain keeps its ports, and no chain ends on the first stage of a
+synchronizer. Most hops then share their clock path up to the leaf buffer, so
+shift hold has little skew to cover. The new hops are repaired for slew and
+capacitance before timing repair. In the release build the slice's chains
+hold 1,613 to 1,934 flops, the spine's ``clk`` chains 1,824 to 1,988 and its
+``reg_clk`` chain 79. The scan shift simulation flushes every chain of the
+routed netlists.
 
 RTL freeze
 ----------
