@@ -72,12 +72,15 @@ remove_fillers
 
 # TAP TRIM
 # The tree step balanced the taps on placement estimates, and after routing
-# the row means still came up to 25 ps apart. Here a late tap loses a
-# repeater where it has one, and an early tap gains one, as long as that
-# narrows the spread of the row means. Each change is judged by the delay that
-# a repeater adds in this layout, and the result is read again on the routed
-# wires. A repeater is a step of about 24 ps at SS, so a spread of up to half
-# that can remain.
+# the row means still came up to 25 ps apart. Here every tap may lose the
+# repeaters it has or gain more, up to the limit, and the plan is the
+# combination that gives the smallest spread of the row means, with the
+# fewest changes among equals. Rows 0 and 3 mirror each other on the spine
+# and often tie at the early end, where a move of one row at a time would
+# stop since neither row alone narrows the spread. Each change is judged by
+# the delay that a repeater adds in this layout, and the result is read again
+# on the routed wires. A repeater is a step of about 24 ps at SS, so a spread
+# of up to half that can remain.
 set means [tap_means]
 puts "Tap means on extracted parasitics, ps: [lmap mean $means {format %.1f $mean}]"
 set block [ord::get_db_block]
@@ -95,39 +98,41 @@ for {set row 0} {$row < [llength $means]} {incr row} {
 set step [expr {[llength $steps] ? [tcl::mathop::+ {*}$steps] / [llength $steps] : 20.0}]
 puts [format "Tap trim: a repeater adds %.1f ps" $step]
 
-set changes [lrepeat [llength $means] 0]
-while {1} {
-    set planned [lmap mean $means change $changes {expr {$mean + $change * $step}}]
-    set spread [expr {[tcl::mathfunc::max {*}$planned] - [tcl::mathfunc::min {*}$planned]}]
-    if {$spread <= $::env(TOP_TAP_TOLERANCE)} {
-        break
-    }
-    set late [lsearch -exact $planned [tcl::mathfunc::max {*}$planned]]
-    set early [lsearch -exact $planned [tcl::mathfunc::min {*}$planned]]
-    set best $spread
-    set choice {}
-    if {[lindex $repeater_counts $late] + [lindex $changes $late] > 0} {
-        set trial [lreplace $planned $late $late [expr {[lindex $planned $late] - $step}]]
-        set trial_spread [expr {[tcl::mathfunc::max {*}$trial] - [tcl::mathfunc::min {*}$trial]}]
-        if {$trial_spread < $best} {
-            set best $trial_spread
-            set choice [list $late -1]
-        }
-    }
-    if {[lindex $repeater_counts $early] + [lindex $changes $early] < $::env(TOP_TAP_MAX_REPEATERS)} {
-        set trial [lreplace $planned $early $early [expr {[lindex $planned $early] + $step}]]
-        set trial_spread [expr {[tcl::mathfunc::max {*}$trial] - [tcl::mathfunc::min {*}$trial]}]
-        if {$trial_spread < $best} {
-            set best $trial_spread
-            set choice [list $early 1]
-        }
-    }
-    if {![llength $choice]} {
-        break
-    }
-    lassign $choice row change
-    lset changes $row [expr {[lindex $changes $row] + $change}]
+proc mean_spread {values} {
+    return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
+
+# Every combination, counted like an odometer from each row's lowest change
+set lowest [lmap count $repeater_counts {expr {-$count}}]
+set highest [lmap count $repeater_counts {expr {$::env(TOP_TAP_MAX_REPEATERS) - $count}}]
+set trial $lowest
+set changes [lrepeat [llength $means] 0]
+set best_spread [mean_spread $means]
+set best_moves 0
+while {1} {
+    set planned [lmap mean $means change $trial {expr {$mean + $change * $step}}]
+    set spread [mean_spread $planned]
+    set moves [tcl::mathop::+ {*}[lmap change $trial {expr {abs($change)}}]]
+    set within [expr {$spread <= $::env(TOP_TAP_TOLERANCE)}]
+    set best_within [expr {$best_spread <= $::env(TOP_TAP_TOLERANCE)}]
+    if {($within && (!$best_within || $moves < $best_moves)) ||
+        (!$within && !$best_within && ($spread < $best_spread - 0.05 ||
+                                       (abs($spread - $best_spread) <= 0.05 && $moves < $best_moves)))} {
+        set changes $trial
+        set best_spread $spread
+        set best_moves $moves
+    }
+    set row 0
+    while {$row < [llength $trial] && [lindex $trial $row] == [lindex $highest $row]} {
+        lset trial $row [lindex $lowest $row]
+        incr row
+    }
+    if {$row == [llength $trial]} {
+        break
+    }
+    lset trial $row [expr {[lindex $trial $row] + 1}]
+}
+puts [format "Tap trim: planned spread %.1f ps, from %.1f" $best_spread [mean_spread $means]]
 puts "Tap trim: repeaters by row [join $changes { }]"
 
 if {[lsearch -not -exact $changes 0] >= 0} {
