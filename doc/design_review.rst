@@ -5,9 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in it and
 who had only the requirements and the plan. They worked concrete cases through
 it and reported faults that they could show. A second reading of the plan
 against the requirements added cases S1 to S5. Cases D1 to D5 were found later
-in our own runs and models, and changed the architecture; they have not had a
-review of their own yet. Each row gives the failing case, its severity, the fix
-and the test or run that covers it.
+in our own runs and models, and changed the architecture. They and the other
+changes since the plan review were then reviewed in the same way (cases A1 to
+A5). Each row gives the failing case, its severity, the fix and the test or run
+that covers it.
 
 Plan review
 -----------
@@ -195,6 +196,113 @@ Found in our own runs
      - The tag FIFO pops in the cycle that takes a tile's last beat.
      - Tile protocol model (late slot counterexample); bench runs at 128
        entries.
+
+Review of the architecture changes
+----------------------------------
+
+A reviewer who had no part in the design was given the requirements, the
+specification, the interface specification and the models document, and
+nothing else. It worked concrete cases through every change since the plan
+review, commonest cases first: D1 to D5, the removal of the directory's
+stale-fill state, the mesh memories clocked from the register trees, the clock
+trunk with its tap balance and trim as they bear on the clock plan and the port
+budgets, and the scan chains reordered by clock leaf as they bear on shift. It
+reported five faults, two of medium severity and three of low, and found none
+in the walk gate, the box gate, the drain bound, the tag FIFO pop, frame start
+without the stale-fill state, the mesh memory clocks or the scan reorder. None
+of the five changes a rule of the protocol models, so the models stand as they
+were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - A1
+     - After routing, rows 0 and 3 extract at -8 ps and rows 1 and 2 at
+       +25 ps, and rows 1 and 2 have no repeater to give up. The tap trim
+       moved one row at a time, and a repeater (about 24 ps) on row 0 or on
+       row 3 alone leaves the spread at 33 ps, so it stopped there, with the
+       fabric and pixel port rows 16.5 ps ahead of the mean arrival that
+       their budgets count from. A repeater on both rows gives 9 ps.
+     - medium
+     - The trim tries every combination of repeaters taken out of or put
+       into each row, within six a row, and keeps the smallest spread, with
+       the fewest changes among equals. The specification says so, and that
+       the balance after the trees is one pass against the latest tap.
+     - The top's layout run on the release 1.0 netlists (run 13). On
+       extracted wires the row means were 707.3, 738.8, 724.1 and 708.8 ps.
+       The one-row trim took the repeater out of row 1 and ended at a 17.1 ps
+       spread, with rows 0 and 3 8.1 and 6.4 ps ahead of the mean of the
+       rows. The new trim put a repeater into rows 0 and 3 together, a move
+       that no single row could make, and ended at 14.6 ps, with those rows
+       4.0 and 2.5 ps ahead. The sign-off runs judge the port skew.
+   * - A2
+     - A frame enabled in the first cycle after ``rst_n`` starts at once,
+       but its tile requests wait for the 1,024-cycle drain, so its first
+       band misses the 1,210 cycles that the rate target leaves for a frame
+       start, at about 1.88 pixels a cycle by hand.
+     - medium
+     - The rate target is counted on a frame that starts after the drain, and
+       software that needs it from the first frame after a reset waits for
+       ``STATUS.DRAIN`` to clear before it sets ``CTRL.ENABLE``
+       (specification, Rates and the prefetch lead). No RTL change, since
+       the drain itself must hold the requests.
+     - The workload run, which sets ``CTRL.ENABLE`` once ``STATUS.DRAIN`` is
+       0 (1.9012 pixels a cycle). The same run with an ``rst_n`` pulse just
+       before the frame is enabled passed every pixel check at 1.8334, with
+       the first pixels after 1,603 cycles (run 13), so a target counted from
+       a frame enabled in the drain would fail. The bench's reset runs start
+       frames during the drain and check every pixel.
+   * - A3
+     - One eye's port held low for about 2,400 cycles leaves the other 9 block
+       columns ahead. The 4-bit compare then reads the leading eye as the
+       earlier one, and in a curved band where the fabric port sets the rate
+       the eye behind gets fills only when the leading eye has none pending,
+       until the lead is 16 blocks. The specification said that the eyes stay
+       close.
+     - low
+     - The specification now gives the behaviour beyond 8 blocks and says
+       that the order between the eyes is free. No RTL change, since no
+       requirement binds the order between the eyes and the total fabric use
+       is the same.
+     - Bench stall runs, which hold one eye's ready low for up to 1,000
+       cycles and check both eyes' order and pixels.
+   * - A4
+     - The interface specification said that each row arrives as 32 vertices
+       in column order, so a bench or bus monitor written from it would flag
+       the paired broadcast of rows 0 and 1. The figures 18 and 41 in the
+       specification described the nine columns of strip 0, not its first
+       cell.
+     - low
+     - The interface specification gives the paired order of rows 0 and 1 and
+       their two credits, and the specification says that 18 and 41 are for
+       the nine columns of strip 0 (62 and 63 for strip 3).
+     - The slice bench, whose spine model sends rows 0 and 1 paired, and every
+       top-level bench run.
+   * - A5
+     - The specification called the netlist after the stale-fill removal
+       smaller than the one the outline was frozen on, but gave it more
+       cells (40,503 against 40,215).
+     - low
+     - The specification gives the three counts in order (40,215 at the
+       freeze, 40,734 after the budget revision, 40,503 after the removal)
+       and the release netlist's 14,469 flops.
+     - None needed.
+
+The reviewer also listed points that the documents leave unsaid. We answer
+those that bear on the design here. A mesh memory's own clock buffer is fed
+from the nearest leaf buffer of the tap trees, whichever tap it is under, and
+the trees behind clock gates are not used. Setup and hold are repaired again
+on extracted wires after the tap trim. A slice starts every frame with three
+row credits, whatever it returned in the frame before. A block over the span
+limit fetches nothing and is sent black, which the span runs of the bench and
+the directed run's second frame check. The sustained-rate run uses a fabric
+latency of 100 cycles and the fabric run 200, against the bound of 768.
 
 Mutants that the top-level bench does not catch
 -----------------------------------------------

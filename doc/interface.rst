@@ -181,9 +181,11 @@ in which ``treq_valid`` is 1: the spine keeps ``treq_ready`` high only while it
 can take every request that may be on the way.
 
 Vertices. At ``vtx_frame_start`` the slice starts a frame with three row
-credits. Each row arrives as 32 vertices with ``vtx_valid``, columns 0 to 31 in
-order, and the slice keeps the columns of its strip. It pulses ``vtx_credit``
-when it frees a row.
+credits. Rows 0 and 1 arrive first and together, column by column (row 0 and
+then row 1 of column 0, then of column 1, and so on), 64 vertices with
+``vtx_valid`` that take two of the credits. Every later row arrives alone as
+32 vertices, columns 0 to 31 in order, and takes one. The slice keeps the
+columns of its strip. It pulses ``vtx_credit`` when it frees a row.
 
 Grant and stop
 ~~~~~~~~~~~~~~

@@ -316,9 +316,13 @@ about 2.4 beats a cycle over eight slices), and the fabric port then sets the
 rate there.
 
 The sustained target is at least 1.9 pixels a cycle over one 8-line band of both
-eyes (46,080 pixels), counted from frame start to the last pixel of the band.
+eyes (46,080 pixels), counted from frame start to the last pixel of the band,
+for a frame that starts after the post-reset drain (see Fabric read channel).
 Full rate is 23,040 cycles, so the target leaves 1,210 cycles for the start of
-the frame.
+the frame. A frame that software enables during the drain starts at once, but
+its tile requests wait until the drain ends, up to 1,024 cycles, so its first
+band is slower. Software that needs the rate from the first frame after a reset
+waits until ``STATUS.DRAIN`` is 0 before it sets ``CTRL.ENABLE``.
 
 Frames
 ------
@@ -345,8 +349,9 @@ Vertex broadcast
 For each eye the broadcaster reads the mesh rows 0 to 30 in order and sends each
 row's 32 vertices, one a cycle, on the eye's vertex bus. Rows 0 and 1 go out
 together at frame start, column by column (row 0 and row 1 of column 0, then of
-column 1, and so on), so that the first cell of strip 0 is complete after 18
-vertices rather than 41. This brings the frame's first tile request about 24
+column 1, and so on), so that both rows of the nine columns of strip 0 are
+complete after 18 vertices rather than 41. Strip 3, whose columns end at column
+30, gains only one cycle (62 rather than 63). This brings the frame's first tile request about 24
 cycles earlier, which the sustained-rate target needs. Each slice keeps the
 nine vertex columns that its strip crosses (first column 0, 7, 15 and 22 for
 strips 0 to 3) in a store of three rows. A slice has three row credits at frame
@@ -383,9 +388,16 @@ Inside an eye they lie within 7 (n to n + 6), for three reasons:
   of the slice's oldest incomplete block.
 
 The two eye ports are independent, so no such bound holds between the eyes.
-While both ports take pixels at the same rate the eyes stay close, because
-the eye that falls behind has the earlier requests and is served first. When one
-port is held back, the other eye can run 8 or more blocks ahead. The arbiter
+While both ports take pixels at the same rate and the eyes are fewer than 8
+blocks apart, the eye that falls behind has the earlier requests and is served
+first. When one port is held back, the other eye can run 8 or more blocks
+ahead. From 9 to 15 blocks ahead the 4-bit compare reads the leading eye as the
+earlier one, and at 16 the keys are equal. Where the fabric port sets the rate
+(a strongly curved band), the eye behind then gets fills only when the leading
+eye has no request pending, and the lead grows to about 16 block columns and
+stays there. Neither eye waits on the other for longer than the leading eye's
+own demand takes, the total fabric use is the same, and the order between the
+eyes is free. The arbiter
 therefore finds the earliest request of each eye first, and then compares only
 these two. When that compare does not decide (equal keys, or keys exactly 8
 blocks apart) it alternates between the eyes. Requests of different eyes may
@@ -434,7 +446,9 @@ spine's clock gates are built first, so that the taps' trees balance the gated
 registers against the rest. The tree builder balances each tap's registers
 but not the taps against each other, so after the trees are built a tap whose
 mean register arrival is more than 8 ps ahead of the latest tap gets repeaters
-in front of it, one at a time. This keeps the port registers of rows 0 and 3
+in front of it, one at a time. This is one pass against the latest tap as found
+before it, and a repeater that overshoots the latest tap by more than the gap
+that it closes is taken out again. This keeps the port registers of rows 0 and 3
 near the mean arrival that the port budgets count from. Each slice builds its
 own tree from its ``clk`` pin.
 
@@ -451,10 +465,13 @@ a register tree, so that it is clocked with the registers.
 
 The balance after the trees works on placement estimates, which differ from
 the extracted wires by up to 25 ps between rows. The final step therefore
-trims the tap repeaters again on the routed and extracted layout: it takes a
-repeater out of a late row or puts one into an early row while the spread of
-the row means narrows. One repeater is about 24 ps at SS, so the spread can
-end above the 8 ps tolerance.
+trims the tap repeaters again on the routed and extracted layout. It tries
+every combination of repeaters taken out of or put into each row, within the
+limit of six a row, and keeps the one with the smallest spread of the row
+means, and the fewest changes among equals. Rows 0 and 3 mirror each other and
+often tie at the early end, where no move of a single row narrows the spread.
+One repeater is about 24 ps at SS, so the spread can end above the 8 ps
+tolerance. Setup and hold are repaired again on extracted wires after the trim.
 
 Resets
 ------
@@ -678,5 +695,11 @@ fill was still pending. The coverage report of the sign-off bench showed its
 branches never taken, and the tile protocol model holds that no read is
 outstanding when a frame ends (its early frame start counterexample shows the
 fault that the state once guarded). Frame start now invalidates every entry,
-and a fill makes its pending entry valid. The smaller netlist (40,503 cells)
-keeps the frozen slice outline.
+and a fill makes its pending entry valid.
+
+The slice outline was derived from the netlist at the freeze (40,215 cells).
+Synthesis reads the slice port budgets, and after the one budget revision
+(commit 9ea66b7) it gave 40,734 cells. The stale-fill removal then took the
+netlist to 40,503 cells with 14,469 flops, the release build's figures. In
+that build the placed slice starts at 52.7% of the frozen outline under cells,
+taps and banks, so the outline stays.
