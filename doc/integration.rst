@@ -214,8 +214,13 @@ order:
 2. The mesh, while ``STATUS.BUSY`` is 0: ``MESH_ADDR`` once with the eye and
    the first vertex, then ``MESH_DATA0`` to ``MESH_DATA3`` for each vertex.
    The write to ``MESH_DATA3`` stores the vertex and steps ``MESH_ADDR``.
-3. ``CTRL.ENABLE`` to 1. A frame starts once no frame is running, latches both
-   bases and sends frame start to every slice.
+3. ``CTRL.ENABLE`` to 1, once ``STATUS.DRAIN`` reads 0. A frame starts once
+   no frame is running, latches both bases and sends frame start to every
+   slice.
+
+A frame enabled during the drain also runs correctly, but its tile requests
+wait until the drain ends, so its first band falls short of the sustained
+rate (1.8334 pixels a cycle in run 13, against 1.9012 after the drain).
 
 Frames then follow one another while ``CTRL.ENABLE`` is 1. New bases may be
 written during a frame and take effect at the next frame start (a base
