@@ -12,6 +12,7 @@ SIGNOFF_CORES = 8
 
 .PHONY: all ci test-model model bench sizes latency frame-end frame-end-spoiled check-floorplan check-layout equivalence-placed early signoff
 .PHONY: clean-layout layout-warp_slice layout-skoll_warp signoff-warp_slice signoff-skoll_warp check-nested-pins check-nested-pins-spoiled handoff views
+.PHONY: drc-seeds-warp_slice
 .PHONY: $(addprefix early-,$(LEVELS))
 
 all: synth layout-warp_slice layout-skoll_warp
@@ -141,3 +142,19 @@ check-nested-pins-spoiled:
 	awk '$$1 == "M4.W.3" { $$3 += 0.2; $$5 += 0.2 } { print }' build/signoff/skoll_warp/drc/violations.txt \
 		> build/signoff/nested_pins_spoiled.txt
 	! $(NESTED_PINS) --violations build/signoff/nested_pins_spoiled.txt
+
+# SLICE DRC OVER MORE WINDOWS
+# A sign-off run judges a fifth of the slice's windows, drawn by its seed. The
+# seeds run side by side, each in a folder of its own, and the windows that
+# they and the whole run judged are then counted together.
+DRC_SEEDS ?= 1 2 3
+DRC_SEED_CORES ?= 4
+DRC_SEED_DIRS = $(foreach seed,$(DRC_SEEDS),build/signoff/warp_slice.drc_seed$(seed))
+
+drc-seeds-warp_slice:
+	for seed in $(DRC_SEEDS); do \
+		signoff run signoff/warp_slice.toml --only drc --seed $$seed -j $(DRC_SEED_CORES) \
+			--out build/signoff/warp_slice.drc_seed$$seed > build/signoff/warp_slice.drc_seed$$seed.log 2>&1 & \
+	done; wait
+	$(KLAYOUT_PYTHON) tests/drc_windows.py --def build/warp_slice/final.def --need 0.9 \
+		build/signoff/warp_slice $(DRC_SEED_DIRS)
