@@ -66,3 +66,7 @@ Records
 - ``12-top-survivors.rst``: the directed run's new frames after the release,
   which catch three of the top's four surviving mutants, with the bench runs,
   gate simulation and mutants at bda4442 on the release build's files.
+- ``13-review-fixes.rst``: the runs that the review of the architecture
+  changes called for (the tap trim with rows 0 and 3 tied, a frame enabled
+  during the drain) and the check of common path pessimism removal in every
+  timing session.
