@@ -36,7 +36,7 @@ module pixel_sink #(
   bit held = 1'b0;
   logic [49:0] held_value = '0;
   longint gaps [4] = '{0, 0, 0, 0};
-  int span_blocks = 0;
+  int span_blocks = 0;                // span error blocks below the target
   int watch_pixel = -1;
   real watch_time = 0.0;
 
@@ -75,6 +75,7 @@ module pixel_sink #(
 
   function automatic void restart();
     received = 0;
+    span_blocks = 0;
     first_time = 0.0;
     band_time = 0.0;
     idle = 0;
@@ -96,7 +97,7 @@ module pixel_sink #(
     block_column = rest / 4;
     block_strip = rest % 4;
     block_black = span_error(EYE, block_strip, block_band, block_column);
-    if (block_black)
+    if (block_black && block < target / 64)
       span_blocks++;
   endfunction
 
