@@ -452,9 +452,22 @@ module skoll_warp_tb;
   // MESH AND FRAMES
   int strip_first_column [4] = '{0, 7, 15, 22};   // first vertex column of each strip
 
+  // Only the vertices that the design does not already hold as the bench's mesh has them are loaded, each run of
+  // them from one address write.
   task automatic load_mesh(int eye, int first_row, int last_row);
-    for (int row = first_row; row <= last_row; row++)
-      load_vertices(eye, row, 0, mesh_used - 1);
+    int first;
+    for (int row = first_row; row <= last_row; row++) begin
+      first = -1;
+      for (int column = 0; column <= mesh_used; column++) begin
+        if (column < mesh_used && !vertex_held(eye, row, column)) begin
+          if (first < 0)
+            first = column;
+        end else if (first >= 0) begin
+          load_vertices(eye, row, first, column - 1);
+          first = -1;
+        end
+      end
+    end
   endtask
 
   task automatic load_vertices(int eye, int row, int first_column, int last_column);
@@ -473,6 +486,7 @@ module skoll_warp_tb;
           staged[index] = parts[index];
         end
       end
+      store_vertex(eye, row, column, word);
     end
     staged_known = 1'b1;
     csr_expect(REG_MESH_ADDR, 32'(eye * 1024 + row * 32 + last_column + 1));
@@ -502,6 +516,7 @@ module skoll_warp_tb;
     u_sink_left.expect_pixels(left_pixels);
     u_sink_right.expect_pixels(right_pixels);
     walk_restart();
+    hold_cells();
     frame_running = 1'b1;
     frame_start_watch = 1'b1;
     csr_write_word(REG_CTRL, 32'h1);
@@ -1372,6 +1387,7 @@ module skoll_warp_tb;
     string name;
     init_weights();
     init_images();
+    forget_mesh();
     if (!$value$plusargs("test=%s", name))
       name = "workload";
     test_name = name;

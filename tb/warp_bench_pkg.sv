@@ -68,6 +68,15 @@ package warp_bench_pkg;
   int image_seed [IMAGES];
   bit image_complement [IMAGES];
 
+  // MESH IN THE DESIGN
+  // The words that the bench has stored at the vertices of the design's mesh memory, which rst_n leaves as they
+  // are. A cell is held when its four stored vertices match the bench's mesh at frame start, and a frame that
+  // reads any other cell fails, since the design would then work from vertices that the bench never loaded.
+  logic [119:0] stored_word [2][32][32];
+  bit stored [2][32][32];
+  bit cell_held [2][32][32];
+  bit cell_watch = 1'b0;
+
   // FRAME STATE
   bit frame_running = 1'b0;
   int frame_image [2] = '{0, 1};
@@ -213,6 +222,9 @@ package warp_bench_pkg;
     int left = lerp(mesh[eye][cell_y][cell_x][coordinate], mesh[eye][cell_y + 1][cell_x][coordinate], weight_v);
     int right = lerp(mesh[eye][cell_y][cell_x + 1][coordinate], mesh[eye][cell_y + 1][cell_x + 1][coordinate], weight_v);
     int value = lerp(left, right, weight_u);
+    if (cell_watch && frame_running && !cell_held[eye][cell_y][cell_x])
+      fail($sformatf("eye %0d reads mesh cell (%0d, %0d) for pixel (%0d, %0d), and the bench did not load all four of its vertices",
+                     eye, cell_x, cell_y, x, y));
     if (value > COORD_MAX || value < COORD_MIN)
       fail($sformatf("bench mesh of eye %0d gives coordinate %0d out of 20 bits at (%0d, %0d)", eye, value, x, y));
     return value;
@@ -531,6 +543,36 @@ package warp_bench_pkg;
     for (int coordinate = 0; coordinate < 6; coordinate++)
       word[20 * coordinate +: 20] = 20'(mesh[eye][row][column][coordinate]);
     return word;
+  endfunction
+
+  function automatic void forget_mesh();
+    for (int eye = 0; eye < 2; eye++)
+      for (int row = 0; row < mesh_size; row++)
+        for (int column = 0; column < mesh_size; column++)
+          stored[eye][row][column] = 1'b0;
+  endfunction
+
+  function automatic void store_vertex(int eye, int row, int column, logic [119:0] word);
+    stored_word[eye][row][column] = word;
+    stored[eye][row][column] = 1'b1;
+  endfunction
+
+  function automatic bit vertex_held(int eye, int row, int column);
+    return stored[eye][row][column] && stored_word[eye][row][column] == vertex_word(eye, row, column);
+  endfunction
+
+  function automatic void hold_cells();
+    bit held [32][32];
+    for (int eye = 0; eye < 2; eye++) begin
+      for (int row = 0; row < mesh_size; row++)
+        for (int column = 0; column < mesh_size; column++)
+          held[row][column] = vertex_held(eye, row, column);
+      for (int row = 0; row < mesh_size; row++)
+        for (int column = 0; column < mesh_size; column++)
+          cell_held[eye][row][column] = row < mesh_size - 1 && column < mesh_size - 1 && held[row][column]
+                                        && held[row][column + 1] && held[row + 1][column] && held[row + 1][column + 1];
+    end
+    cell_watch = 1'b1;
   endfunction
 
 endpackage
