@@ -956,7 +956,8 @@ module skoll_warp_tb;
   // block 0 reads only tile (m, 0), block 1 reads (m, 0) and (m, 1) and its box also holds tile column m + 1,
   // which its footprints never read. One channel runs two lines below the other two, and it is red, green,
   // blue and red again in strips 0 to 3, so that in block 1 that channel alone reads (m, 1) for some pixels.
-  // The vertices outside the cells of the first blocks are not loaded.
+  // Every frame loads vertex rows 0 and 1 whole. An eye takes at most one pixel a cycle, so within the watchdog's
+  // 80,000 cycles it stays in bands 0 to 3, which read only those rows, even when it runs far ahead of the other.
   localparam int STAIRS_COLUMNS = 4;
   localparam int WIDE_COLUMNS = 3;
   localparam int SWEEP_COLUMNS = 2;
@@ -1094,7 +1095,7 @@ module skoll_warp_tb;
     u_fabric.pace = 1'b1;
     for (int eye = 0; eye < eye_count; eye++) begin
       build_stairs(eye);
-      load_first_cells(eye);
+      load_mesh(eye, 0, 1);
     end
     wait_drain();
     $display("cycle %0d: meshes loaded", cycle);
@@ -1132,10 +1133,7 @@ module skoll_warp_tb;
     // during the drain
     build_wide(0);
     build_ladder(0);
-    for (int row = 0; row < 2; row++) begin
-      load_vertices(0, row, 0, 1);
-      load_vertices(0, row, 15, 16);
-    end
+    load_mesh(0, 0, 1);
     while (reset_high_cycles < DRAIN_CYCLES + 64)
       @(posedge clk);
     csr_expect(REG_STATUS, 32'h0);
@@ -1192,7 +1190,7 @@ module skoll_warp_tb;
     for (int eye = 0; eye < eye_count; eye++) begin
       build_sweep(eye);
       check_sweep(eye);
-      load_first_cells(eye);
+      load_mesh(eye, 0, 1);
     end
     while (reset_high_cycles < DRAIN_CYCLES + 64)
       @(posedge clk);
