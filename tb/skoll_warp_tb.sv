@@ -216,14 +216,17 @@ module skoll_warp_tb;
   end
 
   // REGISTER PORT DRIVER
-  // An aligned access starts at once, at the falling edge at which reg_rst_n was released.
+  // An aligned access starts at once, at the falling edge at which reg_rst_n was released. So does an access that
+  // follows the last one in the same time step, since it stands at the falling edge that saw csr_ack fall.
+  real driver_end_time = -1.0;
+
   task automatic csr_access(input bit write, input logic [11:0] address, input logic [31:0] wdata, input bit aligned,
                             output logic [31:0] rdata, output bit aborted, output real ack_time);
     int waited;
     rdata = '0;
     aborted = 1'b0;
     ack_time = 0.0;
-    if (!aligned)
+    if (!aligned && $realtime != driver_end_time)
       @(negedge reg_clk);
     waited = 0;
     while (!reg_rst_n || csr_ack) begin
@@ -265,6 +268,8 @@ module skoll_warp_tb;
     transfer_open = 1'b0;
     if (!reg_rst_n)
       aborted = 1'b1;
+    else
+      driver_end_time = $realtime;
   endtask
 
   // One process makes and checks every transfer, since the simulator copies a task into each place that calls it.
