@@ -355,7 +355,8 @@ our answer for each of the others. Line numbers are those of that RTL.
        Boxes run three blocks (768 cycles) ahead of the pixel pass, with 160
        cycles of margin, so only the cycle of a tile request can move, never
        the order of a slice's requests or a pixel. The workload run with this
-       mutant gives the same rate (1.9012) and passes.
+       mutant gives the same rate as without it (1.9012 with the bench of
+       release 1.0, 1.9009 with that of run 14) and passes.
    * - ``warp_tile_dir.sv:177``, the directory state is not cleared by
        ``rst_n`` (control draw)
      - No allowed input tells it apart. Frame start sets every entry invalid

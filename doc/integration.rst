@@ -220,7 +220,8 @@ order:
 
 A frame enabled during the drain also runs correctly, but its tile requests
 wait until the drain ends, so its first band falls short of the sustained
-rate (1.8334 pixels a cycle in run 13, against 1.9012 after the drain).
+rate (1.8334 pixels a cycle in run 13, against 1.9012 after the drain, both
+with the bench of release 1.0).
 
 Frames then follow one another while ``CTRL.ENABLE`` is 1. New bases may be
 written during a frame and take effect at the next frame start (a base

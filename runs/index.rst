@@ -70,3 +70,6 @@ Records
   changes called for (the tap trim with rows 0 and 3 tied, a frame enabled
   during the drain) and the check of common path pessimism removal in every
   timing session.
+- ``14-vertex-loading.rst``: the directed run with whole vertex rows and the
+  bench's check of unloaded cells, with the mutants of both levels measured
+  again and the bench times.
