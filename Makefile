@@ -12,7 +12,7 @@ SIGNOFF_CORES = 8
 
 .PHONY: all ci test-model model bench sizes latency frame-end frame-end-spoiled check-floorplan check-layout equivalence-placed early signoff
 .PHONY: clean-layout layout-warp_slice layout-skoll_warp signoff-warp_slice signoff-skoll_warp check-nested-pins check-nested-pins-spoiled handoff views
-.PHONY: drc-seeds-warp_slice drc-flow-warp_slice
+.PHONY: drc-seeds-warp_slice drc-banks-warp_slice
 .PHONY: $(addprefix early-,$(LEVELS))
 
 all: synth layout-warp_slice layout-skoll_warp
@@ -159,19 +159,19 @@ drc-seeds-warp_slice:
 	$(KLAYOUT_PYTHON) tests/drc_windows.py --def build/warp_slice/final.def --need 0.9 \
 		build/signoff/warp_slice $(DRC_SEED_DIRS)
 
-# Sign-off's draw leaves most windows over the banks unjudged, so the flow's own
-# deck also runs once over the whole slice GDS. Its rules must be those that
-# sign-off's slice runs list as broken by stock blocks too. The GDS draws no
-# bank pins, so the slice grid's via pads on the banks' M4 supply pins read as
-# M4.W.3, and those markers must lie on the pins.
-FLOW_DRC_DIR = build/signoff/warp_slice.flowdrc
+# Sign-off's draw falls where standard cells are, and almost never on the
+# windows over the bank interiors, which hold none. The flow's own deck
+# therefore runs over each bank's area, cut out of the slice GDS with a margin,
+# and its markers there must be of rules that sign-off's slice runs list as
+# broken by stock blocks too. The GDS draws no bank pins, so the slice grid's
+# via pads on the banks' M4 supply pins read as M4.W.3, and those markers must
+# lie on the pins. The windows wholly inside the areas are then counted with
+# sign-off's.
+BANK_DRC_DIR = build/signoff/warp_slice.bankdrc
 
-drc-flow-warp_slice:
-	mkdir -p $(FLOW_DRC_DIR)
-	klayout -zz -rd in_gds=$(abspath build/warp_slice/final.gds) -rd report_file=$(abspath $(FLOW_DRC_DIR))/slice_drc.lyrdb \
-		-r $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc > $(FLOW_DRC_DIR)/klayout.log 2>&1
-	$(KLAYOUT_PYTHON) tests/lyrdb_markers.py $(FLOW_DRC_DIR)/slice_drc.lyrdb --out $(FLOW_DRC_DIR)/violations.txt \
+drc-banks-warp_slice:
+	$(KLAYOUT_PYTHON) tests/bank_drc.py --gds build/warp_slice/final.gds --def build/warp_slice/final.def \
 		--allowed-from build/signoff/warp_slice/drc/violations.txt $(wildcard build/signoff/warp_slice.drc_seed*/drc/violations.txt) \
-		--excused M4.W.3
-	python3 tests/nested_pin_markers.py --rule M4.W.3 --layer M4 --block warp_slice --block-def build/warp_slice/final.def \
-		--macro fakeram_256x128 --violations $(FLOW_DRC_DIR)/violations.txt
+		--out $(BANK_DRC_DIR) --jobs 4
+	$(KLAYOUT_PYTHON) tests/drc_windows.py --def build/warp_slice/final.def --need 0.9 --stand-in $(BANK_DRC_DIR)/windows.txt \
+		build/signoff/warp_slice $(wildcard build/signoff/warp_slice.drc_seed*)

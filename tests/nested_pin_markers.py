@@ -63,7 +63,7 @@ def main():
     parser.add_argument("--violations", required=True)
     parser.add_argument("--rule", required=True)
     parser.add_argument("--layer", required=True)
-    parser.add_argument("--top-def", help="the parent that places the block; without it the block is the parent")
+    parser.add_argument("--top-def", required=True)
     parser.add_argument("--block", required=True)
     parser.add_argument("--block-def", required=True)
     parser.add_argument("--macro", required=True)
@@ -72,7 +72,7 @@ def main():
 
     macro_lef = args.macro_lef or PLATFORM / "lef" / f"{args.macro}.lef"
     pins, macro_size = lef_pins(macro_lef, args.layer)
-    blocks = placements(args.top_def, args.block)[0] if args.top_def else [(args.block, 0.0, 0.0, "N")]
+    blocks, _ = placements(args.top_def, args.block)
     macros, block_size = placements(args.block_def, args.macro)
     if not pins or not blocks or not macros:
         sys.exit(f"FAIL: {len(pins)} pin shapes on {args.layer}, {len(blocks)} {args.block} and {len(macros)} {args.macro} placements read")

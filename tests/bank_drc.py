@@ -1,0 +1,205 @@
+#!/usr/bin/env python3
+"""Run the flow's DRC deck over the slice's bank areas, cut out of its GDS, and judge the markers inside them."""
+import argparse
+import concurrent.futures
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+import klayout.db as db
+import klayout.rdb as rdb
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import nested_pin_markers  # noqa: E402
+
+KEEP_UM = 2.0      # markers this far outside a bank still count
+HALO_UM = 1.0      # cut beyond that, so that the cut's own edges make no marker that counts
+WINDOW_UM = 10.0
+
+
+def bank_boxes(def_path, macro, lef_path):
+    found, die = nested_pin_markers.placements(def_path, macro)
+    _, size = nested_pin_markers.lef_pins(lef_path, "M4")
+    boxes = [nested_pin_markers.place((0.0, 0.0, size[0], size[1]), size, x, y, orient) for _, x, y, orient in found]
+    return boxes, die
+
+
+def cut(gds, boxes, folder):
+    layout = db.Layout()
+    layout.read(gds)
+    top = layout.top_cell()
+    paths = []
+    for index, (left, bottom, right, top_edge) in enumerate(boxes):
+        margin = KEEP_UM + HALO_UM
+        region = db.DBox(left - margin, bottom - margin, right + margin, top_edge + margin)
+        clipped = layout.clip(top.cell_index(), region)
+        layout.rename_cell(clipped, f"bank_area{index}")
+        options = db.SaveLayoutOptions()
+        options.select_cell(clipped)
+        path = folder / f"bank_area{index}.gds"
+        layout.write(str(path), options)
+        paths.append(path)
+    return paths
+
+
+def run_deck(deck, gds, report, log):
+    command = ["klayout", "-zz", "-rd", f"in_gds={gds}", "-rd", f"report_file={report}", "-r", deck]
+    with open(log, "w") as stream:
+        done = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT)
+    if done.returncode != 0:
+        raise SystemExit(f"FAIL: the deck stopped on {gds}, see {log}")
+    return report
+
+
+# A deep run reports a marker once in the cell where it lies; each reference
+# of that cell places it again in its parent.
+def placements(database, cell, memo):
+    if cell.rdb_id() in memo:
+        return memo[cell.rdb_id()]
+    references = list(cell.each_reference())
+    if not references:
+        found = [db.DCplxTrans()]
+    else:
+        found = []
+        for reference in references:
+            parent = database.cell_by_id(reference.parent_cell_id)
+            for above in placements(database, parent, memo):
+                found.append(above * reference.trans)
+    memo[cell.rdb_id()] = found
+    return found
+
+
+def value_box(value):
+    if value.is_polygon():
+        return value.polygon().bbox()
+    if value.is_box():
+        return value.box()
+    if value.is_edge_pair():
+        return value.edge_pair().bbox()
+    if value.is_edge():
+        return value.edge().bbox()
+    if value.is_path():
+        return value.path().bbox()
+    return None
+
+
+# Some of the deck's outputs have a blank name, whose rule heads the
+# description, and one has its name and description run together, with the
+# rule's name twice.
+def rule_name(category):
+    text = category.name().strip() or category.description.strip()
+    rule = text.split(" : ")[0].strip()
+    half = len(rule) // 2
+    if len(rule) % 2 == 0 and rule[:half] == rule[half:]:
+        rule = rule[:half]
+    if not rule or " " in rule:
+        raise SystemExit(f"FAIL: no rule name in the category {category.name()!r}, {category.description!r}")
+    return rule
+
+
+def markers(report):
+    database = rdb.ReportDatabase("")
+    database.load(str(report))
+    memo = {}
+    found = []
+    for item in database.each_item():
+        rule = rule_name(database.category_by_id(item.category_id()))
+        cell = database.cell_by_id(item.cell_id())
+        box = db.DBox()
+        for value in item.each_value():
+            part = value_box(value)
+            if part is None:
+                raise SystemExit(f"FAIL: a {rule} marker in {report} has no shape that can be read")
+            box += part
+        for trans in placements(database, cell, memo):
+            placed = trans * box
+            found.append((rule, (placed.left, placed.bottom, placed.right, placed.top)))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--macro", default="fakeram_256x128")
+    parser.add_argument("--deck", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                       "platforms", "asap7", "drc", "asap7.lydrc"))
+    parser.add_argument("--allowed-from", nargs="+", required=True,
+                        help="marker files whose rules are allowed, such as sign-off's list of stock-rule markers")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--jobs", type=int, default=2)
+    args = parser.parse_args()
+
+    folder = Path(args.out)
+    folder.mkdir(parents=True, exist_ok=True)
+    lef = nested_pin_markers.PLATFORM / "lef" / f"{args.macro}.lef"
+    boxes, die = bank_boxes(args.def_path, args.macro, lef)
+    if not boxes:
+        raise SystemExit(f"FAIL: no {args.macro} placed in {args.def_path}")
+    paths = cut(args.gds, boxes, folder)
+    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        reports = list(pool.map(lambda path: run_deck(args.deck, path, path.with_suffix(".lyrdb"), path.with_suffix(".log")),
+                                paths))
+
+    allowed = set()
+    for path in args.allowed_from:
+        for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+            words = line.split()
+            if len(words) != 5:
+                raise SystemExit(f"FAIL: unread line {number} in {path}: {line}")
+            allowed.add(words[0])
+
+    # Bank pins in the slice's frame, for the M4.W.3 markers on them
+    pins, macro_size = nested_pin_markers.lef_pins(lef, "M4")
+    pin_boxes = []
+    for _, x, y, orient in nested_pin_markers.placements(args.def_path, args.macro)[0]:
+        pin_boxes += [nested_pin_markers.place(pin, macro_size, x, y, orient) for pin in pins]
+
+    counts = {}
+    outside = []
+    for box, report in zip(boxes, reports):
+        keep = (box[0] - KEEP_UM, box[1] - KEEP_UM, box[2] + KEEP_UM, box[3] + KEEP_UM)
+        for rule, marker in markers(report):
+            if not nested_pin_markers.inside(marker, keep):
+                continue
+            if rule in allowed:
+                kind = "allowed"
+            elif rule == "M4.W.3" and any(nested_pin_markers.inside(marker, pin) for pin in pin_boxes):
+                kind = "on bank pins"
+            else:
+                kind = "NOT ALLOWED"
+                outside.append((rule, marker))
+            counts[(rule, kind)] = counts.get((rule, kind), 0) + 1
+
+    # Windows of sign-off's grid that lie wholly inside the judged areas
+    columns = int(-(-die[0] // WINDOW_UM))
+    rows = int(-(-die[1] // WINDOW_UM))
+    pitch_x = die[0] / columns
+    pitch_y = die[1] / rows
+    covered = []
+    for column in range(columns):
+        for row in range(rows):
+            window = (column * pitch_x, row * pitch_y, (column + 1) * pitch_x, (row + 1) * pitch_y)
+            for box in boxes:
+                keep = (box[0] - KEEP_UM, box[1] - KEEP_UM, box[2] + KEEP_UM, box[3] + KEEP_UM)
+                if nested_pin_markers.inside(window, keep):
+                    covered.append((column, row))
+                    break
+    with open(folder / "windows.txt", "w") as stream:
+        stream.write("".join(f"{column} {row}\n" for column, row in covered))
+
+    print(f"{len(boxes)} bank areas judged, {len(covered)} of sign-off's {columns * rows} windows wholly inside them")
+    for (rule, kind), count in sorted(counts.items()):
+        print(f"  {rule}: {count} ({kind})")
+    for rule, marker in outside[:10]:
+        print(f"  not allowed: {rule} " + " ".join(f"{value:.4f}" for value in marker))
+    if outside:
+        print(f"FAIL: {len(outside)} markers of rules that stock blocks do not break")
+        return 1
+    print("PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
