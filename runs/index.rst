@@ -73,3 +73,6 @@ Records
 - ``14-vertex-loading.rst``: the directed run with whole vertex rows and the
   bench's check of unloaded cells, with the mutants of both levels measured
   again and the bench times.
+- ``15-slice-drc-windows.rst``: the slice's DRC with seven more seeds, the
+  windows that they judged, and the flow's deck over the bank areas, which the
+  sign-off draw almost never reaches.
