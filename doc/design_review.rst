@@ -253,7 +253,7 @@ were.
        (specification, Rates and the prefetch lead). No RTL change, since
        the drain itself must hold the requests.
      - The workload run, which sets ``CTRL.ENABLE`` once ``STATUS.DRAIN`` is
-       0 (1.9012 pixels a cycle). The same run with an ``rst_n`` pulse just
+       0 (1.9012 pixels a cycle with the bench of release 1.0). The same run with an ``rst_n`` pulse just
        before the frame is enabled passed every pixel check at 1.8334, with
        the first pixels after 1,603 cycles (run 13), so a target counted from
        a frame enabled in the drain would fail. The bench's reset runs start
@@ -282,8 +282,8 @@ were.
      - The interface specification gives the paired order of rows 0 and 1 and
        their two credits, and the specification says that 18 and 41 are for
        the nine columns of strip 0 (62 and 63 for strip 3).
-     - The slice bench, whose spine model sends rows 0 and 1 paired, and every
-       top-level bench run.
+     - The slice bench, whose spine model sends rows 0 and 1 interleaved for
+       two credits, and every top-level bench run.
    * - A5
      - The specification called the netlist after the stale-fill removal
        smaller than the one the outline was frozen on, but gave it more
