@@ -4,9 +4,9 @@ Skoll-WARP integration notes
 The chip places Skoll-WARP as one hard block, the top level ``skoll_warp``,
 343.062 x 1095.660 um. The block holds the spine and eight copies of one
 hardened warp slice (``warp_slice``, 132.894 x 264.870 um), four on each side
-of the spine. Every figure below comes from the release build of 56c454d
-(layout run 11, made by ``make signoff`` in a fresh clone) and its whole
-sign-off runs, unless another run is named.
+of the spine. Every figure below comes from the release 1.1 build of 143b672
+(run 16, made by ``make signoff`` in a fresh clone) and its whole sign-off
+runs, unless another run is named.
 
 Slices
 ------
@@ -135,8 +135,8 @@ gives 154 VDD bumps (7 columns, 22 rows), each over two VDD M9 straps, and
 ``flow/scripts/bump_sources.py`` writes the plan from the routed DEF as
 sign-off's power sources (``signoff/skoll_warp_bumps.toml``), three points
 along each strap under a pad. With these sources the top's static drop was
-1.00% on VDD and 1.39% on VSS, within the top's share of 1.7%, and the
-slice's own was 0.55% on each rail, within its 0.8%. Both rest on the
+1.01% on VDD and 1.40% on VSS, within the top's share of 1.7%, and the
+slice's own was 0.56% on each rail, within its 0.8%. Both rest on the
 specification's estimates of the banks' and mesh memories' power.
 The chip's bumps must land on the same straps, at this pitch or finer.
 
@@ -154,10 +154,10 @@ corner was not reported.
 ========  ===========  ======  =========  =====  =====  =====  =========
 ports     clock        corner  registers  min    mean   max    from mean
 ========  ===========  ======  =========  =====  =====  =====  =========
-``fab_``  ``clk``      SS      645        701.6  707.6  712.2  6.0
-``fab_``  ``clk``      FF      645        480.1  485.7  489.6  5.5
-``pix_``  ``clk``      SS      243        703.4  709.0  713.7  5.6
-``pix_``  ``clk``      FF      243        482.3  487.2  491.3  4.8
+``fab_``  ``clk``      SS      645        718.8  724.8  729.4  6.0
+``fab_``  ``clk``      FF      645        491.8  497.3  501.3  5.5
+``pix_``  ``clk``      SS      243        720.4  725.9  730.6  5.6
+``pix_``  ``clk``      FF      243        493.8  498.7  502.8  4.8
 ``csr_``  ``reg_clk``  SS      77         85.4   86.7   88.0   1.3
 ``csr_``  ``reg_clk``  FF      77         48.7   50.1   51.4   1.4
 ========  ===========  ======  =========  =====  =====  =====  =========
@@ -166,14 +166,14 @@ Latency is in ps from the clock pin to the registers behind each port group.
 The last column gives the farthest register from the group's mean.
 
 The trunk has one tap for each slice row. The mean latency of a row's spine
-registers is 707.1, 720.6, 724.1 and 708.8 ps at SS from the north, and the
-two slices of a row receive their clock within 4.4 ps of each other. Over all ``clk``
+registers is 724.3, 738.8, 724.1 and 725.7 ps at SS from the north, and the
+two slices of a row receive their clock within 4.3 ps of each other. Over all ``clk``
 registers of the spine and the slices (with the slice's insertion delay of
 268.4 ps at SS and 164.7 ps at FF from its views), the latency runs from
-682.7 to 745.4 ps at SS (62.7 ps of skew) and from 474.1 to 530.4 ps at FF
-(56.3 ps). The chip sees the latency in the top's Liberty as
-clock-to-output: ``fab_req_valid`` leaves 824 to 831 ps after ``clk`` at SS
-and 549 to 550 ps at FF (late arcs, at the least load and clock slew of the
+682.7 to 763.5 ps at SS (80.9 ps of skew) and from 474.1 to 542.7 ps at FF
+(68.6 ps). The chip sees the latency in the top's Liberty as
+clock-to-output: ``fab_req_valid`` leaves 840 to 847 ps after ``clk`` at SS
+and 560 to 561 ps at FF (late arcs, at the least load and clock slew of the
 tables).
 
 Resets
@@ -240,13 +240,13 @@ whose arrival is nearest the mean as the reference pin. They pick it each
 time they are read, on the database and parasitics then loaded, so two
 sessions can name different registers of nearly equal arrival. In the
 release build the hand-off SDC names
-``u_collect_l.g_fifo[5].entry[4]$_DFF_P_/CLK`` for ``clk`` and
+``u_collect_l.g_fifo[3].entry[22]$_DFF_P_/CLK`` for ``clk`` and
 ``u_csr.port_req$_SDFF_PP0_/CLK`` for ``reg_clk`` at the top, and
 ``u_dir.hi_ty[7]$_DFFE_PP_/CLK`` in the slice. The layout's final step had
 named ``u_vtx_pipe_r3.g_data.data_q[116]$_DFF_P_/CLK``,
 ``u_csr.port_wdata[9]$_DFF_P_/CLK`` and
 ``u_interp.g_store_slot[1].g_store_column[7].vertex[86]$_DFF_P_/CLK``. The outside
-time is thus measured against a clock that arrives some 708 ps (SS) after the
+time is thus measured against a clock that arrives some 725 ps (SS) after the
 ``clk`` pin, as in the latency table above. The chip's registers at
 the far end of each path must be clocked with that latency, or the budget
 moves by the difference.
@@ -292,7 +292,7 @@ Hand-off files
 and a read-back of every LEF and Liberty in OpenROAD). Each timing view and
 each mode's constraints are written in a session of its own, and the timing
 views are written without port drivers, which would otherwise count into
-every arc. A view that cannot be written stops the target. It took 1.0 min
+every arc. A view that cannot be written stops the target. It took 1.1 min
 for both levels in the release run, checks included.
 
 The LEF and Liberty views of both levels are also committed, in

@@ -76,3 +76,6 @@ Records
 - ``15-slice-drc-windows.rst``: the slice's DRC with seven more seeds, the
   windows that they judged, and the flow's deck over the bank areas, which the
   sign-off draw almost never reaches.
+- ``16-release-1-1.rst``: the release 1.1 build of 143b672 by one
+  ``make signoff`` in a fresh clone, its first attempt, the figures against
+  release 1.0's, and the flat hold miss that it showed.

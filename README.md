@@ -14,46 +14,49 @@ register port.
 The picture is the routed top level, with the slices as their abstracts
 (`make -f tools/pnr.mk picture-skoll_warp PICTURE_SOURCE=build/skoll_warp/final.def PICTURE_PNG=doc/images/skoll_warp_routed.png PICTURE_WIDTH=240`).
 
-**Status: release 1.0 (56c454d), not signed off at the top.** Every figure below
+**Status: release 1.1 build (143b672), not signed off.** Every figure below
 comes from one build of that commit, made by `make signoff SIGNOFF_FLAGS=--record`
-as one command in a fresh clone with an empty build folder (layout run 11,
-`runs/11-release.rst`), unless it names a later commit. The RTL is frozen at 618cb7f (Skoll-WARP specification,
+as one command in a fresh clone with an empty build folder (`runs/16-release-1-1.rst`),
+unless the row names another run; release 1.0's figures stay in
+`runs/11-release.rst`. The RTL is frozen at 618cb7f (Skoll-WARP specification,
 RTL freeze), apart from the later fixes named there. The slice's whole sign-off
 run is SIGNOFF PASS. The top's is SIGNOFF OPEN on one item alone, a fault of
 the sign-off command itself: its DRC does not draw the pins of the banks
 nested in the slice GDS, so 9,642 markers of rule M4.W.3 lie on those pins,
-and `make check-nested-pins` stands in for it. The slice's release run
-(`signoff run --release`) is SIGNOFF PASS. The top's is SIGNOFF FAIL on that
-DRC row alone, since a release excuses no pending item, and every other bar
-holds. After the release, bda4442 changed the testbench alone, and the top's
-bench then catches 29 of 30 mutants (`runs/12-top-survivors.rst`). What stays
-open stands in `signoff/pending`.
+and `make check-nested-pins` stands in for it. Of the build's own checks, flat
+timing fails: the top's own hold at FF reads -0.6 ps in the flat hierarchy,
+after the tap trim of this release moved row 0's registers later. The release
+runs (`signoff run --release`) of 1.1 have not been made; those of 1.0 are
+SIGNOFF PASS for the slice and SIGNOFF FAIL on the DRC tool row alone for the
+top. What stays open stands in `signoff/pending`.
 
 ## Targets and results
 
-Every figure is from the release build of 56c454d and its whole sign-off runs
-(slice and top, `runs/signoff.csv`), unless the row names another run.
+Every figure is from the release 1.1 build of 143b672 and its whole sign-off
+runs (slice and top, `runs/signoff.csv`), unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS (0.63 V, 100 C) | 909 ps | worst setup slack in sign-off: slice +22.7 ps, top +22.3 ps (extracted parasitics, propagated clocks, 5% derates, 30 ps uncertainty; the top with the slice's timing views) | whole sign-off runs |
-| hold at FF | no violation at FF | slice +13.6 ps, top +13.9 ps in sign-off | whole sign-off runs |
-| flat timing, eight contexts | every slice port group met in all eight contexts | met: every slice port group and the top's own paths at SS and FF in func and shift (worst: the slice's own setup +17.4 ps, the top's own hold +3.0 ps, a port group's setup +221.0 ps) | `make flat-timing` in the release build |
-| budget revision | exactly one, from flat port slack | done once from flat run 1 (9ea66b7); `doc/budgets.rst` gives the slack per port group in each context of the release build | release build |
+| clock at SS (0.63 V, 100 C) | 909 ps | worst setup slack in sign-off: slice +22.7 ps, top +22.1 ps (extracted parasitics, propagated clocks, 5% derates, 30 ps uncertainty; the top with the slice's timing views) | whole sign-off runs |
+| hold at FF | no violation at FF | slice +13.6 ps, top +10.9 ps in sign-off | whole sign-off runs |
+| flat timing, eight contexts | every slice port group met in all eight contexts | every slice port group and the slices' own paths met in all eight contexts (worst: the slices' own setup +17.4 ps, a port group's setup +221.0 ps); not met: the top's own hold at FF, -0.6 ps | `make flat-timing` in the release build |
+| budget revision | exactly one, from flat port slack | done once from flat run 1 (9ea66b7); `doc/budgets.rst` gives the slack per port group in each context of release 1.0 | release 1.0 build |
 | modes | func and shift, full scan, clock gating | both modes constrained; slice 8 chains of 1,613 to 1,934 flops, top 4 `clk` chains of 1,824 to 1,988 and one `reg_clk` chain of 79; shift through all 69 chains simulated on the routed netlists | `make scan-shift` in the release build |
 | starting utilization | 53% in each slice | 52.7% of the frozen outline (132.894 x 264.870 um) under cells, taps and banks; 59.3% after routing | `make check-layout`, slice sign-off |
 | slice outline | aspect 1.5 to 2, long edge on the spine, pins on that edge | aspect 1.99, all 510 signal pins on the east edge on M4 and M6 | `make check-layout` |
 | channels between slices | at most 12 um | 12.0 um, as placed by the floorplan | `make check-layout` |
 | M6 reservation | a third of the tracks over each slice | six bands of 14.6 um, 33% of the slice height, free of slice and top metal | `make check-layout` |
 | SLVT share | at most 28% of cells | slice 13.5%, top 18.0% (routed layouts) | `make check-layout` |
-| static IR drop | 2.5% per rail (0.8% slice, 1.7% top) | slice 0.55% VDD, 0.55% VSS; top 1.00% VDD, 1.39% VSS | whole sign-off runs |
-| sustained rate | at least 1.9 pixels a cycle over one band of both eyes | 1.9012 (1.9151 with a 200-cycle fabric) | sign-off bench |
+| static IR drop | 2.5% per rail (0.8% slice, 1.7% top) | slice 0.56% on each rail; top 1.01% VDD, 1.40% VSS | whole sign-off runs |
+| sustained rate | at least 1.9 pixels a cycle over one band of both eyes | 1.9009 (1.9151 with a 200-cycle fabric), on a frame enabled after the post-reset drain | sign-off bench |
 | fill latency | at most 9 cycles | 8, every slice, beats in all four slot phases | `make latency` |
 | output latency | at most 6 cycles | 5, every slice | `make latency` |
 | cells | about 206,000 in all | 342,433 synthesized over all levels (a slice of 40,503 and a top of 18,500) | whole sign-off runs |
-| mutants | 26 of 30, 14 of 20 in control logic | slice 26 of 30 and 18 of 20 by the top-level bench alone (27 of 30 and 19 of 20 with the slice bench); top 28 of 30 and 18 of 20. With the bench of bda4442: slice 26 of 30 and 19 of 20 by the top-level bench alone, top 29 of 30 and 20 of 20 | whole sign-off runs; `runs/12-top-survivors.rst` |
-| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top SIGNOFF OPEN (the DRC tool row only); see `runs/11-release.rst` | whole sign-off runs |
-| release bars | `signoff run --release` passes | slice SIGNOFF PASS (26 of 30 and 18 of 20 mutants by the top-level bench alone); top SIGNOFF FAIL on the DRC tool row alone (30 checks passed) | `runs/11-release.rst` |
+| mutants | 26 of 30, 14 of 20 in control logic | slice 26 of 30 and 19 of 20 by the top-level bench alone (27 of 30 and 19 of 20 with the slice bench); top 29 of 30 and 20 of 20 | whole sign-off runs |
+| bench time | 40 s aim for all runs of a level | top 28.5 s, slice 32.6 s | whole sign-off runs |
+| DRC windows of the slice | 90% judged at least once | 56.1% by sign-off over its whole run and seven seeds; 75.7% with the flow's deck over the bank areas; no marker beyond a stock block's | `runs/15-slice-drc-windows.rst` |
+| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top SIGNOFF OPEN (the DRC tool row only) | whole sign-off runs |
+| release bars | `signoff run --release` passes | not run for 1.1; release 1.0: slice SIGNOFF PASS, top SIGNOFF FAIL on the DRC tool row alone | `runs/11-release.rst` |
 
 The cell count is far above the plan's estimate: registers are most of it
 (14,469 in each slice and 7,621 in the top), see `runs/01-first-synthesis.rst`.
@@ -70,30 +73,38 @@ trees, routed and written to GDS; flat timing in all eight contexts and the
 one budget revision; scan shift and four-state reset simulations on the
 routed netlists; the frame-end test; CI with coverage; the hand-off views and
 the integration notes; the slice's whole sign-off (SIGNOFF PASS); a build
-that repeats exactly in two clean folders.
+that repeats exactly in two clean folders; the review of the architecture
+changes since the plan review (Skoll-WARP plan review, A1 to A5); a directed
+run that loads every vertex that it reads; a check of common path pessimism
+removal in every session that repairs or reports timing.
 
 Open, in `signoff/pending` with their reasons and figures: the top's DRC on
 the banks nested in the slice GDS, a fault of the sign-off command that
-`make check-nested-pins` stands in for (9,642 markers, all on those pins, and
-the check fails on markers moved off them), which also fails the top's
-release run; one mutant that survives at the top, which passes its bars, and
-shows first at band 12; the directed run's vertex loading.
+`make check-nested-pins` stands in for (all its M4.W.3 markers lie on those
+pins, and the check fails on markers moved off them), which also fails the
+top's release run; one mutant that survives at the top, which passes its
+bars, and shows first at band 12; the share of the slice's windows that DRC
+has judged (56.1% by sign-off over its whole run and seven further seeds,
+75.7% with the flow's deck over the bank areas, against the 90% asked for;
+`runs/15-slice-drc-windows.rst`).
 
 Known weaknesses: twelve flops at the top (the reset synchronizers and
 four port flops) clear asynchronously and are on no scan chain; equivalence
 and the rtl check compare with `scan_en` at 0 only, and 448 of the slice's
-44,669 compare points rest on random simulation; DRC is judged on a fifth of
-the die's windows; the memories' timing views are typical only and their
-power is the specification's estimate; the top-level bench cannot reach band
-12 (vertex credits, cell-row change) within its time budget, which only the
-frame-end run (40 to 50 minutes, outside CI) does; the rate margin over the
-goal is about 15 cycles in 24,237; the hand-off SDC and the layout's own
-constraints name different reference registers of nearly equal clock arrival
-(Skoll-WARP integration notes, Port budgets). The bench's runs take 25.9 s
-together at the top and 29.3 s for the slice in the release build, within the
-40 s aim. With the directed frames of bda4442 they took 37.8 s at the top and
-40.9 s and 36.9 s in two runs for the slice, on a day when the release build's
-bench took 31.7 s and 29.9 s (`runs/12-top-survivors.rst`).
+44,669 compare points rest on random simulation; sign-off's DRC judges a fifth
+of a die's windows a run, and the top keeps the 770 of its 3,850 windows that
+its whole runs draw, with no further seeds; the memories' timing views are
+typical only and their power is the specification's estimate; the top-level
+bench cannot reach band 12 (vertex credits, cell-row change) within its time
+budget, which only the frame-end run (about an hour, outside CI) does; the
+reset run's last frame loads only the vertices under the first blocks, so an
+eye that ran ahead there would fail on the bench's unloaded-cell check rather
+than its own fault; the rate margin over the goal is about 11 cycles in
+24,241; the hand-off SDC and the layout's own constraints name different
+reference registers of nearly equal clock arrival (Skoll-WARP integration
+notes, Port budgets); a frame enabled during the post-reset drain runs
+correctly but misses the sustained rate in its first band, so software waits
+for `STATUS.DRAIN` (Skoll-WARP integration notes, Programming).
 
 ## Hand-off
 
@@ -127,7 +138,7 @@ make handoff    # every view of both levels, about 2 minutes
 | `flow/` | flow settings and floorplan, power grid, pin, scan and view scripts |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `tests/` | project checks: model tests, latency monitors, other sizes, floorplan check, CI driver |
+| `tests/` | project checks: model tests, latency monitors, other sizes, floorplan check, DRC window share and bank areas, CI driver |
 | `views/` | the LEF and Liberty views of both levels, generated by `make handoff` and copied by `make views` |
 | `runs/` | run table and run records |
 
@@ -151,6 +162,8 @@ Debian package `rumur`.
 | `make frame-end` | two whole frames without a reset, about 40 minutes (outside CI) |
 | `make sizes` | bench workload and fabric runs at 32 and 128 tile entries |
 | `make model` | Murphi models of the tile protocol and the directory pipeline |
+| `make drc-seeds-warp_slice DRC_SEEDS="1 2 3"` | the slice's sign-off DRC with further seeds side by side, and the share of the slice's windows judged over them and the whole run |
+| `make drc-banks-warp_slice` | the flow's own DRC deck over the slice's bank areas, which sign-off's draw almost never reaches, and the share of windows with them |
 
 `.ci/run` installs the one Python package the checks add (pytest) and calls
 `make ci`.
