@@ -161,11 +161,23 @@ if {[lsearch -not -exact $changes 0] >= 0} {
 }
 
 # SETUP AND HOLD
+# The clk input ports count their budgets from the register nearest the mean
+# clock arrival. The top alone counts its own registers only, while timed flat
+# the hierarchy also counts the slices' registers, which come earlier, so flat
+# timing reads the hold of these inputs worse than the top alone (by 12.8 ps
+# at FF in the release 1.1 build of 143b672, against 8.7 ps before the tap
+# trim). For the hold repair alone, their minimum input delay comes
+# ECO_INPUT_HOLD_MARGIN earlier, and the constraints are read again after it.
 set places [eco_places]
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 1
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
+set eco_inputs [get_ports -filter "direction == input" {fab_* pix_* scan_en scan_in*}]
+set eco_inputs [delete_from_list $eco_inputs [get_ports {scan_in[68]}]]
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::env(ECO_INPUT_HOLD_MARGIN)}] $eco_inputs
+puts "hold ECO: [llength $eco_inputs] clk inputs repaired with $::env(ECO_INPUT_HOLD_MARGIN) ps more hold margin"
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) \
     -max_buffer_percent 1
+read_sdc $::env(LEVEL_SDC)
 detailed_placement
 check_placement -verbose
 eco_route $places {} eco

@@ -101,9 +101,15 @@ export MAX_ROUTING_LAYER = M7
 
 # HOLD ECO
 # A last hold repair on the routed top, on exact parasitics, in the final
-# step ahead of its reports (flow/scripts/top_hold_eco.tcl). The margin covers
-# the 8.7 ps by which flat timing read the fabric inputs' hold worse than the
-# top alone. At 20 ps the repair ran into setup and ended worse.
-export PRE_FINAL_REPORT_TCL = flow/scripts/top_final.tcl
-export ECO_HOLD_MARGIN      = 12
-export ECO_SETUP_MARGIN     = 5
+# step ahead of its reports (flow/scripts/top_hold_eco.tcl). At 20 ps the
+# repair ran into setup and ended worse. The clk input ports get 10 ps more,
+# since flat timing reads their hold up to 12.8 ps worse than the top alone.
+# The hold repair keeps 12 ps of setup, since the fabric request inputs share
+# their first stages with the request tags' setup paths. At a setup margin of
+# 5 it took the top's setup from 16 to 5 ps, and at 18 it left the worst
+# input unrepaired.
+export PRE_FINAL_REPORT_TCL  = flow/scripts/top_final.tcl
+export ECO_HOLD_MARGIN       = 12
+export ECO_SETUP_MARGIN      = 5
+export ECO_INPUT_HOLD_MARGIN = 10
+export ECO_HOLD_SETUP_MARGIN = 12
