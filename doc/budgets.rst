@@ -145,27 +145,30 @@ scan out  102.3  189.8  335.4  487.0  97.5  203.6  358.6  516.3
 Flat slack of the release build
 -------------------------------
 
-The release build of 56c454d (layout run 11) was timed flat by
+The release 1.1 build of 1c894a8 (run 17) was timed flat by
 ``make flat-timing`` with the same budgets, on the routed netlists and the
 flow's SPEF files with propagated clocks. Every slice port group meets setup
 and hold in all eight contexts, at SS and FF, in func and in shift. The worst
 setup margin of a port group is 221.0 ps (fill in, l2) and the worst hold
-margin 24.7 ps (scan in, r0, at FF). The worst paths overall are inside a
-slice (setup +17.4 ps at SS) and inside the top (hold +3.0 ps at FF).
+margin 26.4 ps (scan in, r0, at FF). The worst paths overall are inside a
+slice (setup +17.4 ps at SS) and inside the top (hold +8.4 ps at FF, at a
+fabric input). The slice layout is release 1.0's. Against release 1.0's
+build (run 11) only the scan groups moved by more than 1 ps, by up to 8.9 ps,
+since the top's end of each chain changed with its layout.
 
 Setup at SS, func (ps)
 
 ========  =====  =====  =====  =====  =====  =====  =====  =====
 group     l0     l1     l2     l3     r0     r1     r2     r3
 ========  =====  =====  =====  =====  =====  =====  =====  =====
-fill in   303.3  262.6  221.0  287.4  320.3  222.9  239.4  314.8
-vtx in    579.9  563.9  543.7  567.7  589.1  554.0  526.5  574.4
-vtx out   602.5  620.3  641.2  604.8  621.1  631.7  584.8  624.6
-treq in   412.1  431.6  397.4  422.4  433.0  386.2  400.6  434.8
-treq out  554.6  544.4  548.3  561.8  528.0  525.7  541.4  565.7
-px in     596.5  566.5  563.8  574.7  605.9  546.1  552.7  585.2
-px out    548.2  553.0  555.1  612.3  527.0  547.8  556.1  619.4
-rst_n in  480.0  445.6  496.6  473.3  520.3  378.7  441.7  516.8
+fill in   303.3  262.7  221.0  287.4  320.3  223.1  239.4  314.8
+vtx in    579.9  564.1  543.7  567.7  589.1  554.2  526.5  574.4
+vtx out   602.5  620.5  641.2  604.8  621.2  631.9  584.8  624.6
+treq in   412.1  431.7  397.4  422.4  433.0  386.3  400.6  434.8
+treq out  554.6  544.5  548.2  561.8  528.0  525.9  541.4  565.7
+px in     596.5  566.6  563.8  575.2  605.9  546.7  552.7  585.2
+px out    548.2  553.1  555.1  612.3  527.0  548.0  556.1  619.4
+rst_n in  480.0  445.8  496.6  473.3  520.3  378.8  441.7  516.8
 ========  =====  =====  =====  =====  =====  =====  =====  =====
 
 Hold at FF, func (ps)
@@ -173,14 +176,14 @@ Hold at FF, func (ps)
 ========  =====  =====  =====  =====  =====  =====  =====  =====
 group     l0     l1     l2     l3     r0     r1     r2     r3
 ========  =====  =====  =====  =====  =====  =====  =====  =====
-fill in   92.0   83.9   86.8   75.9   66.5   71.4   80.9   70.5
-vtx in    46.9   59.1   59.3   48.4   42.9   57.2   62.8   41.2
-vtx out   52.7   43.6   38.2   54.1   44.7   36.6   62.9   46.1
-treq in   107.5  99.5   107.3  101.7  94.6   113.5  107.2  95.6
-treq out  36.2   34.6   40.7   26.9   46.1   41.3   38.9   27.1
-px in     54.6   72.3   68.9   75.3   51.2   79.4   75.5   66.8
-px out    34.5   33.2   51.1   26.9   41.9   36.5   34.0   28.1
-rst_n in  120.2  139.3  110.5  121.9  99.1   170.6  132.9  100.6
-scan in   33.1   107.1  292.0  394.0  24.7   124.7  296.5  441.8
-scan out  119.3  200.1  376.3  511.4  108.4  233.5  409.8  496.7
+fill in   92.0   83.9   86.8   75.9   66.5   71.5   80.9   70.5
+vtx in    46.9   59.1   59.3   48.4   42.9   57.4   62.8   41.2
+vtx out   52.7   43.8   38.2   54.1   44.7   36.7   62.9   46.1
+treq in   107.5  99.5   107.3  101.7  94.6   113.7  107.2  95.7
+treq out  36.2   34.8   40.7   26.9   46.1   41.4   38.9   27.1
+px in     54.6   72.3   68.9   75.3   51.2   79.5   75.5   66.8
+px out    34.5   33.4   51.1   26.9   41.9   36.7   34.0   28.1
+rst_n in  120.1  139.3  110.5  121.9  99.1   170.7  132.9  100.7
+scan in   29.5   102.6  299.9  390.5  26.4   120.4  304.5  438.3
+scan out  120.7  202.4  367.4  519.6  109.9  235.7  400.9  493.5
 ========  =====  =====  =====  =====  =====  =====  =====  =====

@@ -4,8 +4,8 @@ Skoll-WARP integration notes
 The chip places Skoll-WARP as one hard block, the top level ``skoll_warp``,
 343.062 x 1095.660 um. The block holds the spine and eight copies of one
 hardened warp slice (``warp_slice``, 132.894 x 264.870 um), four on each side
-of the spine. Every figure below comes from the release 1.1 build of 143b672
-(run 16, made by ``make signoff`` in a fresh clone) and its whole sign-off
+of the spine. Every figure below comes from the release 1.1 build of 1c894a8
+(run 17, made by ``make signoff`` in a fresh clone) and its whole sign-off
 runs, unless another run is named.
 
 Slices
@@ -155,7 +155,7 @@ corner was not reported.
 ports     clock        corner  registers  min    mean   max    from mean
 ========  ===========  ======  =========  =====  =====  =====  =========
 ``fab_``  ``clk``      SS      645        718.8  724.8  729.4  6.0
-``fab_``  ``clk``      FF      645        491.8  497.3  501.3  5.5
+``fab_``  ``clk``      FF      645        491.8  497.3  501.2  5.5
 ``pix_``  ``clk``      SS      243        720.4  725.9  730.6  5.6
 ``pix_``  ``clk``      FF      243        493.8  498.7  502.8  4.8
 ``csr_``  ``reg_clk``  SS      77         85.4   86.7   88.0   1.3
@@ -251,6 +251,13 @@ time is thus measured against a clock that arrives some 725 ps (SS) after the
 the far end of each path must be clocked with that latency, or the budget
 moves by the difference.
 
+Timed flat, with the slices' netlists in place of their views, the same
+constraints count the slices' registers as well, which arrive earlier, and
+name a slice register 12.8 ps (FF) before the top's own reference. The
+``clk`` inputs then read their hold that much worse than the top alone. The
+layout's final hold repair gives these inputs 10 ps more hold margin for
+this reason, and flat timing reads +8.4 ps of hold at the worst of them.
+
 ============================================  ===========  ============  ============
 top ports                                     clock        outside, max  outside, min
 ============================================  ===========  ============  ============
@@ -326,17 +333,17 @@ of the final layout, and sign-off also extracts a single set for every corner.
 Not signed off
 --------------
 
-The slice's whole sign-off run passes. The top's ends SIGNOFF OPEN on one
-item alone, its DRC row for M4.W.3 (9,642 markers). The sign-off command's
+The slice's whole and release sign-off runs pass. The top's whole run ends
+SIGNOFF OPEN on one item alone, its DRC row for M4.W.3 (9,642 markers). The sign-off command's
 DRC does not draw the pins of the ``fakeram_256x128`` banks nested in the
 slice GDS, so the slice grid's vias on those M4 supply pins read as narrow
 M4. The slice's own run draws the pins and passes. ``make check-nested-pins``
 stands in: it finds every marker on a bank pin, and fails when the markers
 are moved 0.2 um off them. The top's release run, which excuses no pending
 item, fails on this row alone, with the same 9,642 markers. Two project items
-stay open beside it, the mutants that survive at the top (four in the release
-build, one with the later bench of bda4442) and the directed run's vertex
-loading. None of them changes the hand-off files.
+stay open beside it, the one mutant that survives at the top and the share
+of the slice's DRC windows that sign-off has judged. None of them changes
+the hand-off files.
 
 The sign-off runs leave some things out, and say so in their notes:
 

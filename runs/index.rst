@@ -79,3 +79,6 @@ Records
 - ``16-release-1-1.rst``: the release 1.1 build of 143b672 by one
   ``make signoff`` in a fresh clone, its first attempt, the figures against
   release 1.0's, and the flat hold miss that it showed.
+- ``17-release-1-1.rst``: release 1.1 at 1c894a8, after the top's final hold
+  repair gave its clock inputs more margin for flat timing, by one
+  ``make signoff`` in a fresh clone, with the release runs of both levels.

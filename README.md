@@ -14,49 +14,49 @@ register port.
 The picture is the routed top level, with the slices as their abstracts
 (`make -f tools/pnr.mk picture-skoll_warp PICTURE_SOURCE=build/skoll_warp/final.def PICTURE_PNG=doc/images/skoll_warp_routed.png PICTURE_WIDTH=240`).
 
-**Status: release 1.1 build (143b672), not signed off.** Every figure below
+**Status: release 1.1 (1c894a8), not signed off.** Every figure below
 comes from one build of that commit, made by `make signoff SIGNOFF_FLAGS=--record`
-as one command in a fresh clone with an empty build folder (`runs/16-release-1-1.rst`),
-unless the row names another run; release 1.0's figures stay in
-`runs/11-release.rst`. The RTL is frozen at 618cb7f (Skoll-WARP specification,
-RTL freeze), apart from the later fixes named there. The slice's whole sign-off
-run is SIGNOFF PASS. The top's is SIGNOFF OPEN on one item alone, a fault of
-the sign-off command itself: its DRC does not draw the pins of the banks
-nested in the slice GDS, so 9,642 markers of rule M4.W.3 lie on those pins,
-and `make check-nested-pins` stands in for it. Of the build's own checks, flat
-timing fails: the top's own hold at FF reads -0.6 ps in the flat hierarchy,
-after the tap trim of this release moved row 0's registers later. The release
-runs (`signoff run --release`) of 1.1 have not been made; those of 1.0 are
-SIGNOFF PASS for the slice and SIGNOFF FAIL on the DRC tool row alone for the
-top. What stays open stands in `signoff/pending`.
+as one command in a fresh clone with an empty build folder, and from the
+release runs on that build (`runs/17-release-1-1.rst`), unless the row names
+another run; release 1.0's figures stay in `runs/11-release.rst` and the first
+release 1.1 build's in `runs/16-release-1-1.rst`. The RTL is frozen at 618cb7f
+(Skoll-WARP specification, RTL freeze), apart from the later fixes named there.
+The slice's whole and release sign-off runs are SIGNOFF PASS. The top's whole
+run is SIGNOFF OPEN on one item alone, a fault of the sign-off command itself:
+its DRC does not draw the pins of the banks nested in the slice GDS, so 9,642
+markers of rule M4.W.3 lie on those pins, and `make check-nested-pins` stands
+in for it. The release runs (`signoff run --release`) of this build are
+recorded in `runs/17-release-1-1.rst` as they end.
+All 15 steps of the build pass, flat timing in all eight contexts among them.
+What stays open stands in `signoff/pending`.
 
 ## Targets and results
 
-Every figure is from the release 1.1 build of 143b672 and its whole sign-off
+Every figure is from the release 1.1 build of 1c894a8 and its whole sign-off
 runs (slice and top, `runs/signoff.csv`), unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS (0.63 V, 100 C) | 909 ps | worst setup slack in sign-off: slice +22.7 ps, top +22.1 ps (extracted parasitics, propagated clocks, 5% derates, 30 ps uncertainty; the top with the slice's timing views) | whole sign-off runs |
-| hold at FF | no violation at FF | slice +13.6 ps, top +10.9 ps in sign-off | whole sign-off runs |
-| flat timing, eight contexts | every slice port group met in all eight contexts | every slice port group and the slices' own paths met in all eight contexts (worst: the slices' own setup +17.4 ps, a port group's setup +221.0 ps); not met: the top's own hold at FF, -0.6 ps | `make flat-timing` in the release build |
-| budget revision | exactly one, from flat port slack | done once from flat run 1 (9ea66b7); `doc/budgets.rst` gives the slack per port group in each context of release 1.0 | release 1.0 build |
+| clock at SS (0.63 V, 100 C) | 909 ps | worst setup slack in sign-off: slice +22.7 ps, top +14.6 ps (extracted parasitics, propagated clocks, 5% derates, 30 ps uncertainty; the top with the slice's timing views) | whole sign-off runs |
+| hold at FF | no violation at FF | slice +13.6 ps, top +14.0 ps in sign-off | whole sign-off runs |
+| flat timing, eight contexts | every slice port group met in all eight contexts | every slice port group, the slices' own paths and the top's own paths met in all eight contexts (worst: the slices' own setup +17.4 ps, the top's own hold at FF +8.4 ps, a port group's setup +221.0 ps and hold +26.4 ps) | `make flat-timing` in the release build |
+| budget revision | exactly one, from flat port slack | done once from flat run 1 (9ea66b7); `doc/budgets.rst` gives the slack per port group in each context of release 1.1 | release 1.0 build |
 | modes | func and shift, full scan, clock gating | both modes constrained; slice 8 chains of 1,613 to 1,934 flops, top 4 `clk` chains of 1,824 to 1,988 and one `reg_clk` chain of 79; shift through all 69 chains simulated on the routed netlists | `make scan-shift` in the release build |
 | starting utilization | 53% in each slice | 52.7% of the frozen outline (132.894 x 264.870 um) under cells, taps and banks; 59.3% after routing | `make check-layout`, slice sign-off |
 | slice outline | aspect 1.5 to 2, long edge on the spine, pins on that edge | aspect 1.99, all 510 signal pins on the east edge on M4 and M6 | `make check-layout` |
 | channels between slices | at most 12 um | 12.0 um, as placed by the floorplan | `make check-layout` |
 | M6 reservation | a third of the tracks over each slice | six bands of 14.6 um, 33% of the slice height, free of slice and top metal | `make check-layout` |
-| SLVT share | at most 28% of cells | slice 13.5%, top 18.0% (routed layouts) | `make check-layout` |
+| SLVT share | at most 28% of cells | slice 13.5%, top 17.9% (routed layouts) | `make check-layout` |
 | static IR drop | 2.5% per rail (0.8% slice, 1.7% top) | slice 0.56% on each rail; top 1.01% VDD, 1.40% VSS | whole sign-off runs |
 | sustained rate | at least 1.9 pixels a cycle over one band of both eyes | 1.9009 (1.9151 with a 200-cycle fabric), on a frame enabled after the post-reset drain | sign-off bench |
 | fill latency | at most 9 cycles | 8, every slice, beats in all four slot phases | `make latency` |
 | output latency | at most 6 cycles | 5, every slice | `make latency` |
 | cells | about 206,000 in all | 342,433 synthesized over all levels (a slice of 40,503 and a top of 18,500) | whole sign-off runs |
 | mutants | 26 of 30, 14 of 20 in control logic | slice 26 of 30 and 19 of 20 by the top-level bench alone (27 of 30 and 19 of 20 with the slice bench); top 29 of 30 and 20 of 20 | whole sign-off runs |
-| bench time | 40 s aim for all runs of a level | top 28.5 s, slice 32.6 s | whole sign-off runs |
+| bench time | 40 s aim for all runs of a level | slice 37.4 s; top 42.5 s, over the aim, with the frame-end run and other sign-off sessions on the same cores (28.5 s in the first release 1.1 build, run 16) | whole sign-off runs |
 | DRC windows of the slice | 90% judged at least once | 56.1% by sign-off over its whole run and seven seeds; 75.7% with the flow's deck over the bank areas; no marker beyond a stock block's | `runs/15-slice-drc-windows.rst` |
 | sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top SIGNOFF OPEN (the DRC tool row only) | whole sign-off runs |
-| release bars | `signoff run --release` passes | not run for 1.1; release 1.0: slice SIGNOFF PASS, top SIGNOFF FAIL on the DRC tool row alone | `runs/11-release.rst` |
+| release bars | `signoff run --release` passes | being run on this build; release 1.0: slice SIGNOFF PASS, top SIGNOFF FAIL on the DRC tool row alone | `runs/11-release.rst` |
 
 The cell count is far above the plan's estimate: registers are most of it
 (14,469 in each slice and 7,621 in the top), see `runs/01-first-synthesis.rst`.
@@ -72,11 +72,14 @@ monitors; constraints by mode; both levels synthesized, placed, given clock
 trees, routed and written to GDS; flat timing in all eight contexts and the
 one budget revision; scan shift and four-state reset simulations on the
 routed netlists; the frame-end test; CI with coverage; the hand-off views and
-the integration notes; the slice's whole sign-off (SIGNOFF PASS); a build
+the integration notes; the slice's whole and release sign-off runs (SIGNOFF
+PASS); a build
 that repeats exactly in two clean folders; the review of the architecture
 changes since the plan review (Skoll-WARP plan review, A1 to A5); a directed
 run that loads every vertex that it reads; a check of common path pessimism
-removal in every session that repairs or reports timing.
+removal in every session that repairs or reports timing; flat timing of the
+release 1.1 build, after the top's final hold repair gave its `clk` inputs
+more margin.
 
 Open, in `signoff/pending` with their reasons and figures: the top's DRC on
 the banks nested in the slice GDS, a fault of the sign-off command that
@@ -104,7 +107,13 @@ than its own fault; the rate margin over the goal is about 11 cycles in
 reference registers of nearly equal clock arrival (Skoll-WARP integration
 notes, Port budgets); a frame enabled during the post-reset drain runs
 correctly but misses the sustained rate in its first band, so software waits
-for `STATUS.DRAIN` (Skoll-WARP integration notes, Programming).
+for `STATUS.DRAIN` (Skoll-WARP integration notes, Programming); timed flat,
+the constraints count the `clk` input budgets from a slice register 12.8 ps
+earlier than the top alone does, so the top's final hold repair gives those
+inputs 10 ps more margin, which took the top's setup from +22.1 ps to +14.6 ps
+(`runs/17-release-1-1.rst`); the bench time is a sum of run times on shared
+cores, and the top's read 42.5 s in the whole run of this build, over the 40 s
+aim, against 28.5 s in run 16.
 
 ## Hand-off
 
