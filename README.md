@@ -40,7 +40,7 @@ runs (slice and top, `runs/signoff.csv`), unless the row names another run.
 | clock at SS (0.63 V, 100 C) | 909 ps | worst setup slack in sign-off: slice +22.7 ps, top +14.6 ps (extracted parasitics, propagated clocks, 5% derates, 30 ps uncertainty; the top with the slice's timing views) | whole sign-off runs |
 | hold at FF | no violation at FF | slice +13.6 ps, top +14.0 ps in sign-off | whole sign-off runs |
 | flat timing, eight contexts | every slice port group met in all eight contexts | every slice port group, the slices' own paths and the top's own paths met in all eight contexts (worst: the slices' own setup +17.4 ps, the top's own hold at FF +8.4 ps, a port group's setup +221.0 ps and hold +26.4 ps) | `make flat-timing` in the release build |
-| budget revision | exactly one, from flat port slack | done once from flat run 1 (9ea66b7); `doc/budgets.rst` gives the slack per port group in each context of release 1.1 | release 1.0 build |
+| budget revision | exactly one, from flat port slack | done once from flat run 1 (9ea66b7); the Slice port budgets note gives the slack per port group in each context of release 1.1 | release 1.1 build |
 | modes | func and shift, full scan, clock gating | both modes constrained; slice 8 chains of 1,613 to 1,934 flops, top 4 `clk` chains of 1,824 to 1,988 and one `reg_clk` chain of 79; shift through all 69 chains simulated on the routed netlists | `make scan-shift` in the release build |
 | starting utilization | 53% in each slice | 52.7% of the frozen outline (132.894 x 264.870 um) under cells, taps and banks; 59.3% after routing | `make check-layout`, slice sign-off |
 | slice outline | aspect 1.5 to 2, long edge on the spine, pins on that edge | aspect 1.99, all 510 signal pins on the east edge on M4 and M6 | `make check-layout` |
