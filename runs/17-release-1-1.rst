@@ -8,7 +8,8 @@ Liberty views that moved with it. The slice is unchanged. The build was made
 with ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14`` as one command,
 in a fresh clone with an empty build folder, on 15 cores, from 09:41 to
 12:10. ``make handoff`` is one of its steps. The release runs
-(``signoff run --release``) followed on the same build folder, one at a time.
+(``signoff run --release``) followed on the same build folder, one at a time:
+the slice's SIGNOFF PASS, the top's SIGNOFF FAIL on the DRC tool row alone.
 
 Flat hold at the fabric inputs
 ------------------------------
@@ -178,15 +179,55 @@ row ``flat_timing`` is closed.
 Release runs
 ------------
 
-The release runs of both levels on this build are being made, one at a time,
-and are recorded here as they end.
+``signoff run signoff/warp_slice.toml --release`` on the same build, from
+12:10 to 12:47, ended SIGNOFF PASS, 30 checks passed (frozen, antenna,
+levels and faults not applicable). The release bars hold by the top-level
+bench alone: mutants 26 of 30 (86.7%, bar 85%) and 19 of 20 in control logic,
+coverage 99.4% of lines and 99.0% of branches. The bench took 37.2 s for all
+runs, and the record check found all 16 of the slice's figures in
+``runs/signoff.csv`` within its bounds::
+
+    PASS  mutants      2 of 2 items passed, 1661 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS warp_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The survivors are 3, 19, 28, 31 and control mutant 101, as in the whole run
+by the top-level bench alone.
+
+``signoff run signoff/skoll_warp.toml --release`` followed from 12:47 to
+14:30 (103 min, nearly all of it the DRC on 770 of the die's 3,850 windows,
+with the landing checks beside it for 26 min). It ended SIGNOFF FAIL with 30
+checks passed and one failed, the DRC, on rule M4.W.3 alone (frozen, antenna
+and faults not applicable)::
+
+    FAIL  drc          3 of 4 items passed, 6161 s
+            fail rule/M4.W.3: 9642 of 'M4 vertical width may not be an even
+            integer multiple of its minimum width' ... stock blocks have none
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL skoll_warp (not signed off): 30 passed; failed: drc; not applicable: frozen, antenna, faults
+
+This is the pending tool row, which a release does not excuse. It counts
+9,642 markers, as the whole run did. ``tests/nested_pin_markers.py`` on the
+release run's markers puts all 9,642 on the M4 pins of ``fakeram_256x128`` in
+the eight slice placements (PASS), and the same markers moved 0.2 um fail it
+(9,642 elsewhere). Every other bar of the release holds: mutants 29 of 30 and
+20 of 20 (survivor 8), coverage 99.3% of lines and 98.9% of branches, the
+bench 39.9 s for all runs, and the record check found all 17 figures in
+``runs/signoff.csv``.
+
+The landing checks (``.ci/run``) on a fresh clone of 43ac5f0 with an empty
+HOME passed 12 of 12 in 26 min, beside the top's release run.
 
 Not run or not met
 ------------------
 
+- The top's release run fails on the DRC tool row, as release 1.0's did, so
+  the top is not signed off.
 - The top's bench read 42.5 s in its whole run, over the 40 s aim, on cores
-  shared with the frame-end run and the other sign-off sessions.
+  shared with the frame-end run and the other sign-off sessions, and 39.9 s
+  in its release run.
 - The top's DRC keeps the 770 windows of its whole runs; no further seed was
   run on it.
-- The slice's DRC windows stay at run 15's share (56.1% by sign-off); no
-  further seed was run on this build, whose slice layout is the same.
+- The slice's DRC windows stay at run 15's share (56.1% by sign-off, 75.7%
+  with the flow's deck over the bank areas, against 90%); no further seed was
+  run on this build, whose slice layout is the same.

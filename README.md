@@ -25,8 +25,9 @@ The slice's whole and release sign-off runs are SIGNOFF PASS. The top's whole
 run is SIGNOFF OPEN on one item alone, a fault of the sign-off command itself:
 its DRC does not draw the pins of the banks nested in the slice GDS, so 9,642
 markers of rule M4.W.3 lie on those pins, and `make check-nested-pins` stands
-in for it. The release runs (`signoff run --release`) of this build are
-recorded in `runs/17-release-1-1.rst` as they end.
+in for it. The release runs (`signoff run --release`) on this build are
+SIGNOFF PASS for the slice and SIGNOFF FAIL for the top, on the same DRC row
+alone, since a release excuses no pending item.
 All 15 steps of the build pass, flat timing in all eight contexts among them.
 What stays open stands in `signoff/pending`.
 
@@ -53,10 +54,10 @@ runs (slice and top, `runs/signoff.csv`), unless the row names another run.
 | output latency | at most 6 cycles | 5, every slice | `make latency` |
 | cells | about 206,000 in all | 342,433 synthesized over all levels (a slice of 40,503 and a top of 18,500) | whole sign-off runs |
 | mutants | 26 of 30, 14 of 20 in control logic | slice 26 of 30 and 19 of 20 by the top-level bench alone (27 of 30 and 19 of 20 with the slice bench); top 29 of 30 and 20 of 20 | whole sign-off runs |
-| bench time | 40 s aim for all runs of a level | slice 37.4 s; top 42.5 s, over the aim, with the frame-end run and other sign-off sessions on the same cores (28.5 s in the first release 1.1 build, run 16) | whole sign-off runs |
+| bench time | 40 s aim for all runs of a level | slice 37.4 s; top 42.5 s, over the aim, with the frame-end run and other sign-off sessions on the same cores; release runs: slice 37.2 s, top 39.9 s | whole and release sign-off runs |
 | DRC windows of the slice | 90% judged at least once | 56.1% by sign-off over its whole run and seven seeds; 75.7% with the flow's deck over the bank areas; no marker beyond a stock block's | `runs/15-slice-drc-windows.rst` |
 | sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top SIGNOFF OPEN (the DRC tool row only) | whole sign-off runs |
-| release bars | `signoff run --release` passes | being run on this build; release 1.0: slice SIGNOFF PASS, top SIGNOFF FAIL on the DRC tool row alone | `runs/11-release.rst` |
+| release bars | `signoff run --release` passes | slice SIGNOFF PASS (mutants 26 of 30 and 19 of 20, coverage 99.4% and 99.0%, by the top-level bench alone); top SIGNOFF FAIL on the DRC tool row alone, 30 other checks passed | release runs, `runs/17-release-1-1.rst` |
 
 The cell count is far above the plan's estimate: registers are most of it
 (14,469 in each slice and 7,621 in the top), see `runs/01-first-synthesis.rst`.
@@ -113,7 +114,7 @@ earlier than the top alone does, so the top's final hold repair gives those
 inputs 10 ps more margin, which took the top's setup from +22.1 ps to +14.6 ps
 (`runs/17-release-1-1.rst`); the bench time is a sum of run times on shared
 cores, and the top's read 42.5 s in the whole run of this build, over the 40 s
-aim, against 28.5 s in run 16.
+aim, and 39.9 s in its release run.
 
 ## Hand-off
 
