@@ -46,7 +46,7 @@ export PDN_TCL            = flow/scripts/slice_pdn.tcl
 export SLICE_PIN_STEP_M4 = 3
 export SLICE_PIN_STEP_M6 = 2
 export SLICE_PIN_LENGTH  = 0.5
-export POST_PDN_TCL      = flow/scripts/slice_pins.tcl
+export POST_PDN_TCL      = flow/scripts/slice_post_pdn.tcl
 
 # SCAN
 export SCAN_FLOP_MAP      = DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
