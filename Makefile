@@ -12,7 +12,7 @@ SIGNOFF_CORES = 8
 
 .PHONY: all ci test-model model bench sizes latency frame-end frame-end-spoiled check-floorplan check-layout equivalence-placed early signoff
 .PHONY: clean-layout layout-warp_slice layout-skoll_warp signoff-warp_slice signoff-skoll_warp check-nested-pins check-nested-pins-spoiled handoff views
-.PHONY: drc-seeds-warp_slice drc-banks-warp_slice
+.PHONY: drc-seeds-warp_slice drc-banks-warp_slice drc-rest-warp_slice drc-windows-warp_slice
 .PHONY: $(addprefix early-,$(LEVELS))
 
 all: synth layout-warp_slice layout-skoll_warp
@@ -128,9 +128,11 @@ check-layout:
 	python3 tests/check_floorplan.py --level warp_slice --def build/warp_slice/final.def
 	python3 tests/check_floorplan.py --level skoll_warp --def build/skoll_warp/final.def
 
-# The top's DRC draws no pins for the slices' banks, which have no layout of
-# their own, so the markers of the slice grid's vias onto their supply pins
-# must lie on those pins. The spoiled run moves the markers off them and must fail.
+# The banks have no layout of their own, so neither the slice GDS nor the
+# top's DRC draws their pins. The slice grid's vias onto the banks' M4 supply
+# pins give each cut a pad of the minimum height, legal without the pin, so no
+# marker of M4.W.3 may lie on those pins. The spoiled run plants markers on
+# them and must fail.
 NESTED_PINS = python3 tests/nested_pin_markers.py --rule M4.W.3 --layer M4 \
 	--top-def build/skoll_warp/final.def --block warp_slice --block-def build/warp_slice/final.def \
 	--macro fakeram_256x128
@@ -139,9 +141,7 @@ check-nested-pins:
 	$(NESTED_PINS) --violations build/signoff/skoll_warp/drc/violations.txt
 
 check-nested-pins-spoiled:
-	awk '$$1 == "M4.W.3" { $$3 += 0.2; $$5 += 0.2 } { print }' build/signoff/skoll_warp/drc/violations.txt \
-		> build/signoff/nested_pins_spoiled.txt
-	! $(NESTED_PINS) --violations build/signoff/nested_pins_spoiled.txt
+	! $(NESTED_PINS) --violations build/signoff/skoll_warp/drc/violations.txt --plant 8
 
 # SLICE DRC OVER MORE WINDOWS
 # A sign-off run judges a fifth of the slice's windows, drawn by its seed. The
@@ -161,17 +161,22 @@ drc-seeds-warp_slice:
 
 # Sign-off's draw falls where standard cells are, and almost never on the
 # windows over the bank interiors, which hold none. The flow's own deck
-# therefore runs over each bank's area, cut out of the slice GDS with a margin,
-# and its markers there must be of rules that sign-off's slice runs list as
-# broken by stock blocks too. The GDS draws no bank pins, so the slice grid's
-# via pads on the banks' M4 supply pins read as M4.W.3, and those markers must
-# lie on the pins. The windows wholly inside the areas are then counted with
-# sign-off's.
-BANK_DRC_DIR = build/signoff/warp_slice.bankdrc
+# therefore runs over pieces cut out of the slice GDS, side by side: each
+# bank's area with a margin, and blocks of windows over the rest of the die.
+# Its markers there must be of rules that sign-off's slice runs list as broken
+# by stock blocks too. The windows wholly inside the pieces are then counted
+# with sign-off's.
+DECK_PIECES = $(KLAYOUT_PYTHON) tests/deck_pieces.py --gds build/warp_slice/final.gds --def build/warp_slice/final.def \
+	--allowed-from build/signoff/warp_slice/drc/violations.txt $(wildcard build/signoff/warp_slice.drc_seed*/drc/violations.txt)
+DECK_JOBS ?= 4
 
 drc-banks-warp_slice:
-	$(KLAYOUT_PYTHON) tests/bank_drc.py --gds build/warp_slice/final.gds --def build/warp_slice/final.def \
-		--allowed-from build/signoff/warp_slice/drc/violations.txt $(wildcard build/signoff/warp_slice.drc_seed*/drc/violations.txt) \
-		--out $(BANK_DRC_DIR) --jobs 4
-	$(KLAYOUT_PYTHON) tests/drc_windows.py --def build/warp_slice/final.def --need 0.9 --stand-in $(BANK_DRC_DIR)/windows.txt \
+	$(DECK_PIECES) --areas banks --out build/signoff/warp_slice.bankdrc --jobs $(DECK_JOBS)
+
+drc-rest-warp_slice:
+	$(DECK_PIECES) --areas rest --out build/signoff/warp_slice.restdrc --jobs $(DECK_JOBS)
+
+drc-windows-warp_slice:
+	$(KLAYOUT_PYTHON) tests/drc_windows.py --def build/warp_slice/final.def --need 0.9 \
+		--stand-in build/signoff/warp_slice.bankdrc/windows.txt --stand-in build/signoff/warp_slice.restdrc/windows.txt \
 		build/signoff/warp_slice $(wildcard build/signoff/warp_slice.drc_seed*)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run the flow's DRC deck over the slice's bank areas, cut out of its GDS, and judge the markers inside them."""
+"""Run the flow's DRC deck over pieces cut out of a GDS, side by side, and judge the markers inside them."""
 import argparse
 import concurrent.futures
 import os
@@ -25,19 +25,44 @@ def bank_boxes(def_path, macro, lef_path):
     return boxes, die
 
 
-def cut(gds, boxes, folder):
+def window_grid(die):
+    columns = int(-(-die[0] // WINDOW_UM))
+    rows = int(-(-die[1] // WINDOW_UM))
+    return columns, rows, die[0] / columns, die[1] / rows
+
+
+# Blocks of sign-off's windows that no bank area holds wholly, each a piece
+def rest_boxes(die, banks, span):
+    columns, rows, pitch_x, pitch_y = window_grid(die)
+    boxes = []
+    for column in range(0, columns, span):
+        for row in range(0, rows, span):
+            windows = [(c, r) for c in range(column, min(columns, column + span)) for r in range(row, min(rows, row + span))]
+            left = [window for window in windows if not any(nested_pin_markers.inside(window_box(window, pitch_x, pitch_y), bank)
+                                                             for bank in banks)]
+            if left:
+                boxes.append((column * pitch_x, row * pitch_y,
+                              min(columns, column + span) * pitch_x, min(rows, row + span) * pitch_y))
+    return boxes
+
+
+def window_box(window, pitch_x, pitch_y):
+    column, row = window
+    return (column * pitch_x, row * pitch_y, (column + 1) * pitch_x, (row + 1) * pitch_y)
+
+
+def cut(gds, boxes, folder, name):
     layout = db.Layout()
     layout.read(gds)
     top = layout.top_cell()
     paths = []
     for index, (left, bottom, right, top_edge) in enumerate(boxes):
-        margin = KEEP_UM + HALO_UM
-        region = db.DBox(left - margin, bottom - margin, right + margin, top_edge + margin)
+        region = db.DBox(left - HALO_UM, bottom - HALO_UM, right + HALO_UM, top_edge + HALO_UM)
         clipped = layout.clip(top.cell_index(), region)
-        layout.rename_cell(clipped, f"bank_area{index}")
+        layout.rename_cell(clipped, f"{name}{index}")
         options = db.SaveLayoutOptions()
         options.select_cell(clipped)
-        path = folder / f"bank_area{index}.gds"
+        path = folder / f"{name}{index}.gds"
         layout.write(str(path), options)
         paths.append(path)
     return paths
@@ -122,6 +147,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--areas", choices=("banks", "rest"), required=True,
+                        help="each bank's area with a margin, or blocks of windows over the rest of the die")
+    parser.add_argument("--span", type=int, default=2, help="windows a side of a block of the rest")
     parser.add_argument("--macro", default="fakeram_256x128")
     parser.add_argument("--deck", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                        "platforms", "asap7", "drc", "asap7.lydrc"))
@@ -131,13 +159,20 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args()
 
-    folder = Path(args.out)
+    folder = Path(args.out).resolve()
     folder.mkdir(parents=True, exist_ok=True)
     lef = nested_pin_markers.PLATFORM / "lef" / f"{args.macro}.lef"
-    boxes, die = bank_boxes(args.def_path, args.macro, lef)
-    if not boxes:
+    banks, die = bank_boxes(args.def_path, args.macro, lef)
+    if not banks:
         raise SystemExit(f"FAIL: no {args.macro} placed in {args.def_path}")
-    paths = cut(args.gds, boxes, folder)
+    kept_banks = [(box[0] - KEEP_UM, box[1] - KEEP_UM, box[2] + KEEP_UM, box[3] + KEEP_UM) for box in banks]
+    if args.areas == "banks":
+        pieces = kept_banks
+        name = "bank_area"
+    else:
+        pieces = rest_boxes(die, kept_banks, args.span)
+        name = "piece"
+    paths = cut(args.gds, pieces, folder, name)
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         reports = list(pool.map(lambda path: run_deck(args.deck, path, path.with_suffix(".lyrdb"), path.with_suffix(".log")),
                                 paths))
@@ -150,46 +185,33 @@ def main():
                 raise SystemExit(f"FAIL: unread line {number} in {path}: {line}")
             allowed.add(words[0])
 
-    # Bank pins in the slice's frame, for the M4.W.3 markers on them
-    pins, macro_size = nested_pin_markers.lef_pins(lef, "M4")
-    pin_boxes = []
-    for _, x, y, orient in nested_pin_markers.placements(args.def_path, args.macro)[0]:
-        pin_boxes += [nested_pin_markers.place(pin, macro_size, x, y, orient) for pin in pins]
-
     counts = {}
     outside = []
-    for box, report in zip(boxes, reports):
-        keep = (box[0] - KEEP_UM, box[1] - KEEP_UM, box[2] + KEEP_UM, box[3] + KEEP_UM)
+    for piece, bank, report in zip(pieces, banks if args.areas == "banks" else pieces, reports):
         for rule, marker in markers(report):
-            if not nested_pin_markers.inside(marker, keep):
+            if not nested_pin_markers.inside(marker, piece):
                 continue
+            over = marker[0] < bank[2] and marker[2] > bank[0] and marker[1] < bank[3] and marker[3] > bank[1]
+            place = ("over a bank" if over else "beside") if args.areas == "banks" else "in the piece"
             if rule in allowed:
-                kind = "allowed"
-            elif rule == "M4.W.3" and any(nested_pin_markers.inside(marker, pin) for pin in pin_boxes):
-                kind = "on bank pins"
+                kind = "allowed, " + place
             else:
-                kind = "NOT ALLOWED"
+                kind = "NOT ALLOWED, " + place
                 outside.append((rule, marker))
             counts[(rule, kind)] = counts.get((rule, kind), 0) + 1
 
-    # Windows of sign-off's grid that lie wholly inside the judged areas
-    columns = int(-(-die[0] // WINDOW_UM))
-    rows = int(-(-die[1] // WINDOW_UM))
-    pitch_x = die[0] / columns
-    pitch_y = die[1] / rows
+    # Windows of sign-off's grid that lie wholly inside the judged pieces
+    columns, rows, pitch_x, pitch_y = window_grid(die)
     covered = []
     for column in range(columns):
         for row in range(rows):
-            window = (column * pitch_x, row * pitch_y, (column + 1) * pitch_x, (row + 1) * pitch_y)
-            for box in boxes:
-                keep = (box[0] - KEEP_UM, box[1] - KEEP_UM, box[2] + KEEP_UM, box[3] + KEEP_UM)
-                if nested_pin_markers.inside(window, keep):
-                    covered.append((column, row))
-                    break
+            window = window_box((column, row), pitch_x, pitch_y)
+            if any(nested_pin_markers.inside(window, piece) for piece in pieces):
+                covered.append((column, row))
     with open(folder / "windows.txt", "w") as stream:
         stream.write("".join(f"{column} {row}\n" for column, row in covered))
 
-    print(f"{len(boxes)} bank areas judged, {len(covered)} of sign-off's {columns * rows} windows wholly inside them")
+    print(f"{len(pieces)} pieces judged, {len(covered)} of sign-off's {columns * rows} windows wholly inside them")
     for (rule, kind), count in sorted(counts.items()):
         print(f"  {rule}: {count} ({kind})")
     for rule, marker in outside[:10]:

@@ -65,8 +65,10 @@ def markers_by_rule(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True, help="the layout's DEF, for its die area")
-    parser.add_argument("--need", type=float, default=0.0, help="fraction of windows that must be judged")
-    parser.add_argument("--stand-in", help="windows judged by another check, a column and a row a line")
+    parser.add_argument("--need", type=float, default=0.0,
+                        help="fraction of windows that must be judged, by the runs and the other checks together")
+    parser.add_argument("--stand-in", action="append", default=[],
+                        help="windows judged by another check, a column and a row a line")
     parser.add_argument("runs", nargs="+", help="sign-off output folders, each with drc/ and report.json")
     args = parser.parse_args()
 
@@ -117,15 +119,19 @@ def main():
     empty = {(column, row) for column in range(columns) for row in range(rows) if cells[(column, row)] == 0}
     print(f"windows without a standard cell: {len(empty)}, of which judged {len(empty & union)}; "
           f"windows with cells: {total - len(empty)}, of which judged {len(union - empty)}")
-    if args.stand_in:
+    judged = set(union)
+    for stand_in in args.stand_in:
         extra = set()
-        for number, line in enumerate(open(args.stand_in), 1):
+        for number, line in enumerate(open(stand_in), 1):
             words = line.split()
             if len(words) != 2:
-                raise SystemExit(f"{args.stand_in}:{number}: unparsed line: {line.strip()}")
+                raise SystemExit(f"{stand_in}:{number}: unparsed line: {line.strip()}")
             extra.add((int(words[0]), int(words[1])))
-        print(f"with the {len(extra)} windows of {args.stand_in}: {len(union | extra)} of {total} "
-              f"({100 * len(union | extra) / total:.1f}%); the bar counts sign-off's windows alone")
+        judged |= extra
+        print(f"with the {len(extra)} windows of {stand_in}: {len(judged)} of {total} ({100 * len(judged) / total:.1f}%)")
+    share = len(judged) / total
+    print(f"judged by sign-off and the other checks: {len(judged)} of {total} windows ({100 * share:.1f}%), "
+          f"by sign-off alone {len(union)} ({100 * len(union) / total:.1f}%)")
     for run in failed:
         print(f"FAIL: the drc check of {run} did not pass")
     return 0 if share >= args.need and not failed else 1

@@ -59,7 +59,7 @@ def inside(marker, box):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Whether a parent's markers of one rule lie on the pins of a macro nested in a block.")
+    parser = argparse.ArgumentParser(description="Whether any of a parent's markers of one rule lies on the pins of a macro nested in a block.")
     parser.add_argument("--violations", required=True)
     parser.add_argument("--rule", required=True)
     parser.add_argument("--layer", required=True)
@@ -68,6 +68,8 @@ def main():
     parser.add_argument("--block-def", required=True)
     parser.add_argument("--macro", required=True)
     parser.add_argument("--macro-lef")
+    parser.add_argument("--plant", type=int, default=0,
+                        help="add a marker of the rule on this many pin shapes, for a spoiled run")
     args = parser.parse_args()
 
     macro_lef = args.macro_lef or PLATFORM / "lef" / f"{args.macro}.lef"
@@ -95,20 +97,25 @@ def main():
             sys.exit(f"FAIL: unread line in {args.violations}: {line}")
         if words[0] == args.rule:
             markers.append(tuple(float(value) for value in words[1:]))
+    step = max(1, len(shapes) // max(1, args.plant))
+    for shape in shapes[::step][:args.plant]:
+        middle = ((shape[0] + shape[2]) / 2, (shape[1] + shape[3]) / 2)
+        markers.append((middle[0] - 0.05, shape[1], middle[0] + 0.05, shape[3]))
+    if args.plant:
+        print(f"spoiled copy: {args.plant} markers of {args.rule} planted on pin shapes")
 
     # Each marker against the pin shapes that can hold it
-    outside = []
+    on_pins = []
     for marker in markers:
         low = bisect.bisect_left(lefts, marker[0] - widest - TOLERANCE)
         high = bisect.bisect_right(lefts, marker[0] + TOLERANCE)
-        if not any(inside(marker, shape) for shape in shapes[low:high]):
-            outside.append(marker)
-
-    print(f"{args.rule}: {len(markers)} markers, {len(markers) - len(outside)} on {args.layer} pins of "
-          f"{args.macro} in {len(blocks)} {args.block} placements, {len(outside)} elsewhere")
-    for marker in outside[:10]:
-        print("  elsewhere: " + " ".join(f"{value:.4f}" for value in marker))
-    if outside:
+        if any(inside(marker, shape) for shape in shapes[low:high]):
+            on_pins.append(marker)
+    print(f"{args.rule}: {len(markers)} markers, {len(on_pins)} on {args.layer} pins of "
+          f"{args.macro} in {len(blocks)} {args.block} placements, {len(markers) - len(on_pins)} elsewhere")
+    for marker in on_pins[:10]:
+        print("  on a pin: " + " ".join(f"{value:.4f}" for value in marker))
+    if on_pins:
         print("FAIL")
         sys.exit(1)
     print("PASS")
