@@ -515,12 +515,15 @@ func      0            0              ``clk`` 909 ps, ``reg_clk`` 10 ns
 shift     1            1              both 10 ns
 ========  ===========  =============  ===========================
 
-Every register is on a scan chain but for twelve flops at the top that clear
-asynchronously: the two stages of each of the four reset synchronizers and
-the port flops of ``fab_req_valid``, ``fab_rsp_ready``, ``pix_l_valid`` and
-``pix_r_valid``. ASAP7 has no scan flop with an asynchronous clear. A chain
-holds one clock domain and at most 2,000 flops, and is stitched by location
-after global placement. The slice has
+Every register of both levels is on a scan chain. ASAP7 has no scan flop with
+an asynchronous clear, so the twelve flops at the top that clear
+asynchronously (the two stages of each of the four reset synchronizers and the
+port flops of ``fab_req_valid``, ``fab_rsp_ready``, ``pix_l_valid`` and
+``pix_r_valid``) each take a scan mux ahead of the data input, and
+``test_mode`` holds their clears inactive in shift and capture. In test mode
+the synchronizers still pass the port reset straight through to the logic
+that they reset. A chain holds one clock domain and at most 2,000 flops, and
+is stitched by location after global placement. The slice has
 its own chains, whose ends are slice ports wired to top ports. Clock gates are
 ``clock_gate`` cells with their test enable on ``scan_en``. A reset follows every
 return from test mode.

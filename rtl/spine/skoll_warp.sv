@@ -62,16 +62,24 @@ module skoll_warp (
   logic       rst_south_n;
   logic [3:0] rst_row_n;
 
-  reset_sync u_rst_sync     (.clk(clk),     .rst_in_n(rst_n),     .test_mode(test_mode), .rst_out_n(rst_sync_n));
-  reset_sync u_reg_rst_sync (.clk(reg_clk), .rst_in_n(reg_rst_n), .test_mode(test_mode), .rst_out_n(reg_rst_sync_n));
+  // The flops that clear asynchronously take a chain input as their scan
+  // input here, clk's first spine chain or reg_clk's chain. The layout's
+  // stitch moves each to its place in a chain of its clock.
+  logic scan_in_clk;
+  logic scan_in_reg;
+  assign scan_in_clk = scan_in[64];
+  assign scan_in_reg = scan_in[68];
+
+  reset_sync u_rst_sync     (.clk(clk),     .rst_in_n(rst_n),     .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in_clk), .rst_out_n(rst_sync_n));
+  reset_sync u_reg_rst_sync (.clk(reg_clk), .rst_in_n(reg_rst_n), .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in_reg), .rst_out_n(reg_rst_sync_n));
 
   // The valid and ready flops of the fabric and pixel ports are cleared
   // asynchronously, so they fall as soon as rst_n is asserted. They have
   // synchronizers of their own because the other one feeds the reset pipe:
   // one at the north end for the fabric port, one at the south end for the
   // pixel ports, so that each release reaches its flops within the cycle.
-  reset_sync u_port_rst_sync (.clk(clk), .rst_in_n(rst_n), .test_mode(test_mode), .rst_out_n(rst_port_n));
-  reset_sync u_pix_rst_sync  (.clk(clk), .rst_in_n(rst_n), .test_mode(test_mode), .rst_out_n(rst_pix_n));
+  reset_sync u_port_rst_sync (.clk(clk), .rst_in_n(rst_n), .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in_clk), .rst_out_n(rst_port_n));
+  reset_sync u_pix_rst_sync  (.clk(clk), .rst_in_n(rst_n), .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in_clk), .rst_out_n(rst_pix_n));
 
   // Three stages to every slice rst_n pin: north end, mid-spine, slice row.
   spine_pipe u_rst_pipe_n    (.clk(clk), .rst_n(1'b1), .scan_en(scan_en), .d(rst_sync_n), .q(rst_north_n));
@@ -380,7 +388,7 @@ module skoll_warp (
   assign scan_out[68:64] = '0;
 
   logic unused_spine_scan;
-  assign unused_spine_scan = ^scan_in[68:64];
+  assign unused_spine_scan = ^scan_in[67:65];
 
   // REGISTER BLOCK
 
@@ -504,6 +512,9 @@ module skoll_warp (
     .clk           (clk),
     .rst_n         (rst_north_n),
     .rst_async_n   (rst_port_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in_clk),
     .treq_valid    (arb_valid),
     .treq_entry    (arb_entry),
     .treq_tile_x   (arb_tile_x),
@@ -539,6 +550,9 @@ module skoll_warp (
     .clk           (clk),
     .rst_n         (rst_north_n),
     .rst_async_n   (rst_port_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in_clk),
     .fab_rsp_valid (fab_rsp_valid),
     .fab_rsp_ready (fab_rsp_ready),
     .fab_rsp_data  (fab_rsp_data),
@@ -758,7 +772,9 @@ module skoll_warp (
     .clk         (clk),
     .rst_n       (rst_south_n),
     .rst_async_n (rst_pix_n),
+    .test_mode   (test_mode),
     .scan_en     (scan_en),
+    .scan_in     (scan_in_clk),
     .px_valid    (px_stage3[0][0]),
     .px_avail    (px_stage3[0][4:1]),
     .px_data     (px_stage3[0][34:5]),
@@ -780,7 +796,9 @@ module skoll_warp (
     .clk         (clk),
     .rst_n       (rst_south_n),
     .rst_async_n (rst_pix_n),
+    .test_mode   (test_mode),
     .scan_en     (scan_en),
+    .scan_in     (scan_in_clk),
     .px_valid    (px_stage3[1][0]),
     .px_avail    (px_stage3[1][4:1]),
     .px_data     (px_stage3[1][34:5]),

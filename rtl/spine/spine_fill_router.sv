@@ -5,6 +5,9 @@ module spine_fill_router #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         rst_async_n,      // port flop, cleared at once
+  input  logic         test_mode,
+  input  logic         scan_en,
+  input  logic         scan_in,          // the port flop's scan input
 
   input  logic         fab_rsp_valid,
   output logic         fab_rsp_ready,
@@ -55,12 +58,15 @@ module spine_fill_router #(
   end
 
   // Ready falls as soon as rst_n is asserted, so no beat is taken in reset.
-  always_ff @(posedge clk or negedge rst_async_n) begin
-    if (!rst_async_n)
-      fab_rsp_ready <= 1'b0;
-    else
-      fab_rsp_ready <= rst_n;
-  end
+  scan_clear_dff u_ready_port (
+    .clk       (clk),
+    .clear_n   (rst_async_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .d         (rst_n),
+    .q         (fab_rsp_ready)
+  );
 
   always_ff @(posedge clk) begin
     fill_entry <= tag_entry;

@@ -5,7 +5,9 @@ module spine_out_collect #(
   input  logic            clk,
   input  logic            rst_n,
   input  logic            rst_async_n,      // port flop, cleared at once
+  input  logic            test_mode,
   input  logic            scan_en,
+  input  logic            scan_in,          // the port flop's scan input
 
   input  logic            px_valid,         // merged over the four slices
   input  logic [29:0]     px_data,
@@ -141,14 +143,26 @@ module spine_out_collect #(
   end
 
   // The port valid falls as soon as rst_n is asserted.
-  always_ff @(posedge clk or negedge rst_async_n) begin
-    if (!rst_async_n)
-      pix_valid <= 1'b0;
-    else if (!rst_n)
-      pix_valid <= 1'b0;
+  logic pix_valid_next;
+
+  always_comb begin
+    if (!rst_n)
+      pix_valid_next = 1'b0;
     else if (port_free)
-      pix_valid <= moved;
+      pix_valid_next = moved;
+    else
+      pix_valid_next = pix_valid;
   end
+
+  scan_clear_dff u_valid_port (
+    .clk       (clk),
+    .clear_n   (rst_async_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .d         (pix_valid_next),
+    .q         (pix_valid)
+  );
 
   always_ff @(posedge clk) begin
     if (from_fifo)

@@ -7,6 +7,9 @@ module spine_req_arb #(
   input  logic            clk,
   input  logic            rst_n,
   input  logic            rst_async_n,      // port flop, cleared at once
+  input  logic            test_mode,
+  input  logic            scan_en,
+  input  logic            scan_in,          // the port flop's scan input
 
   input  logic [7:0]      treq_valid,
   input  logic [7:0][6:0] treq_entry,
@@ -275,16 +278,28 @@ module spine_req_arb #(
 
   // The port valid falls as soon as rst_n is asserted, so the fabric sees no
   // request from logic in reset.
-  always_ff @(posedge clk or negedge rst_async_n) begin
-    if (!rst_async_n)
-      fab_req_valid <= 1'b0;
-    else if (!rst_n)
-      fab_req_valid <= 1'b0;
+  logic fab_req_valid_next;
+
+  always_comb begin
+    if (!rst_n)
+      fab_req_valid_next = 1'b0;
     else if (index_moves)
-      fab_req_valid <= 1'b1;
+      fab_req_valid_next = 1'b1;
     else if (fab_req_ready)
-      fab_req_valid <= 1'b0;
+      fab_req_valid_next = 1'b0;
+    else
+      fab_req_valid_next = fab_req_valid;
   end
+
+  scan_clear_dff u_valid_port (
+    .clk       (clk),
+    .clear_n   (rst_async_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .d         (fab_req_valid_next),
+    .q         (fab_req_valid)
+  );
 
   always_ff @(posedge clk) begin
     if (select) begin
