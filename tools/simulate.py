@@ -18,6 +18,22 @@ CLOCK_GATE_CELL = """module ICGx1_ASAP7_75t_R (output logic GCLK, input logic EN
 endmodule
 """
 
+SCAN_CELLS = """module BUFx2_ASAP7_75t_L (output logic Y, input logic A);
+  assign Y = A;
+endmodule
+
+module AO22x1_ASAP7_75t_L (output logic Y, input logic A1, input logic A2, input logic B1, input logic B2);
+  assign Y = (A1 & A2) | (B1 & B2);
+endmodule
+
+module OR2x2_ASAP7_75t_L (output logic Y, input logic A, input logic B);
+  assign Y = A | B;
+endmodule
+"""
+
+# Kit cells that the RTL instantiates
+RTL_CELLS = CLOCK_GATE_CELL + "\n" + SCAN_CELLS
+
 
 def build(files, top, object_dir, program, log_path, jobs=4, options=()):
     """Compile files with top as the root into object_dir/program; True when it built."""

@@ -86,6 +86,15 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# The buffers ahead of the scan muxes of the flops with an asynchronous clear
+# stay, since the chain stitch finds the muxes by them, and so do their clear
+# gates, one beside each flop, and the reset synchronizers' test bypass
+# muxes, which must not gain a consensus term.
+set kept_cells [get_cells -quiet -hierarchical {*.u_scan_input *.u_clear_hold *.u_bypass}]
+if {[llength $kept_cells]} {
+    set_dont_touch $kept_cells
+}
+
 # SYNTHESIS
 file delete -force $out/stages
 synthesize -effort high -stages $out/stages
