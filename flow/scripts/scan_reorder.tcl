@@ -6,9 +6,35 @@
 # one another, a leaf is followed by a sibling under the same clock buffer
 # where there is one, and otherwise by the nearest leaf left.
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] scan_inputs.tcl]
+# Hook scripts run inside a proc, so the table is global for the procs below
+set ::scan_inputs [mux_scan_inputs $block]
 
+# A chain's flops are scan flops and the flops behind a scan mux
 proc scan_flop {inst} {
-    return [expr {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"}]
+    return [expr {([$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL") ||
+                  [dict exists $::scan_inputs [$inst getName]]}]
+}
+
+proc scan_input {inst} {
+    if {[dict exists $::scan_inputs [$inst getName]]} {
+        return [dict get $::scan_inputs [$inst getName]]
+    }
+    return [$inst findITerm SI]
+}
+
+# The flop whose scan input a pin is, or none
+proc owner_of {iterm} {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI" && [scan_flop $inst]} {
+        return $inst
+    }
+    dict for {name input} $::scan_inputs {
+        if {$input eq $iterm} {
+            return [[ord::get_db_block] findInst $name]
+        }
+    }
+    return ""
 }
 
 proc net_driver {net} {
@@ -105,7 +131,7 @@ foreach inst [$block getInsts] {
     if {![scan_flop $inst]} {
         continue
     }
-    set net [[$inst findITerm SI] getNet]
+    set net [[scan_input $inst] getNet]
     while {$net ne "NULL"} {
         set driver [net_driver $net]
         if {$driver eq "" || ![repeater [$driver getInst]]} {
@@ -132,8 +158,9 @@ for {set k 0} {[$block findBTerm "scan_in\[$k\]"] ne "NULL"} {incr k} {
         }
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "SI" && [scan_flop $inst]} {
-                set first $inst
+            set owner [owner_of $iterm]
+            if {$owner ne ""} {
+                set first $owner
                 set head $net
             } elseif {[$iterm isInputSignal] && [repeater $inst]} {
                 foreach output [$inst getITerms] {
@@ -402,16 +429,16 @@ set old_nets [dict create]
 set port_buffers 0
 foreach chain $reordered {
     foreach inst [dict get $chain order] {
-        set input [$inst findITerm SI]
+        set input [scan_input $inst]
         dict set old_nets [[$input getNet] getName] 1
-        $input disconnect
+        move_scan_input $input ""
     }
 }
 
 foreach chain $reordered {
     set net [dict get $chain head]
     foreach inst [dict get $chain order] {
-        [$inst findITerm SI] connect $net
+        move_scan_input [scan_input $inst] $net
         set net [[$inst findITerm QN] getNet]
     }
     set tail [dict get $chain tail]

@@ -81,6 +81,42 @@ for {set k 0} {[$block findBTerm "scan_out\[$k\]"] ne "NULL"} {incr k} {
     }
 }
 
+# FLOPS WITH AN ASYNCHRONOUS CLEAR
+# They join the chains of their clock like scan flops, through their scan
+# inputs. Until the stitch the RTL gives these a chain's scan_in port.
+source [file join [file dirname [info script]] scan_inputs.tcl]
+set scan_inputs [mux_scan_inputs $block]
+dict for {name input} $scan_inputs {
+    set flop [$block findInst $name]
+    set domain [clock_source [$flop findITerm CLK]]
+    if {$domain eq ""} {
+        utl::error FLW 947 "no clock port found behind $name"
+    }
+    dict lappend flops $domain $flop
+    dict set domain_of $name $domain
+}
+
+# Buffers between the ports and those inputs, gone once the chains are stitched
+set placeholder_buffers {}
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
+                ![string match *.u_scan_input [$inst getName]]} {
+                lappend placeholder_buffers $inst
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+}
+
 set chain_clocks [env_var_or_empty SCAN_CHAIN_CLOCKS]
 if {$chain_clocks eq ""} {
     if {[dict size $flops] != 1} {
@@ -208,7 +244,12 @@ foreach chain [lsort -integer -index 0 $chains] {
         $scan_in connect $net
     }
     foreach inst $order {
-        [$inst findITerm SI] connect $net
+        if {[dict exists $scan_inputs [$inst getName]]} {
+            set input [dict get $scan_inputs [$inst getName]]
+        } else {
+            set input [$inst findITerm SI]
+        }
+        move_scan_input $input $net
         set output [$inst findITerm QN]
         set net [$output getNet]
         if {$net eq "NULL"} {
@@ -250,3 +291,12 @@ foreach chain [lsort -integer -index 0 $chains] {
     puts "Scan chain $k: $domain, [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
 close $report
+
+# Placeholder buffers of the scan_in ports that now drive nothing
+foreach buffer [lreverse $placeholder_buffers] {
+    set output [[$buffer findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+}

@@ -60,14 +60,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 
-# Filler masters, to fill again after the ECO
-set eco_fillers {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match FILLER* $master] || [string match DECAP* $master]} {
-        dict set eco_fillers $master 1
-    }
-}
 remove_fillers
 
 # TAP TRIM
@@ -182,7 +174,9 @@ detailed_placement
 check_placement -verbose
 eco_route $places {} eco
 
-filler_placement [dict keys $eco_fillers]
+# The fill step's whole list, since a moved cell can leave a gap beside an
+# RVT clock gate where no RVT filler stood before
+filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement -verbose
 

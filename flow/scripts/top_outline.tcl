@@ -23,3 +23,12 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) $::env(DIE_AREA)
 puts [format "Top outline: %.3f x %.3f um, slices %.3f x %.3f um, spine %.3f um" \
     $width $height $slice_width $slice_height [expr {$width - 2 * $slice_width}]]
+
+# SCAN INPUT BUFFERS
+# The chain stitch finds the scan inputs of the flops with an asynchronous
+# clear by these buffers' names, so no repair may remove or resize them.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *.u_scan_input [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}

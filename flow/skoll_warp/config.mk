@@ -51,12 +51,16 @@ export POST_PDN_TCL    = flow/scripts/top_pins.tcl
 
 # SCAN
 # The reset synchronizers and the four port flops with an asynchronous clear
-# keep their flops, which have no scan twin. Ports 64 to 67 carry the
-# spine's clk chains and port 68 its reg_clk chain.
+# keep their flops, which have no scan twin, and reach the chains through the
+# scan mux ahead of each. Ports 64 to 67 carry the spine's clk chains and
+# port 68 its reg_clk chain.
 export SCAN_FLOP_MAP      = DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
 export SCAN_KEEP_CELLS    = ICG* DHL* DLL* DFFASRHQNx1
 export SCAN_CHAIN_CLOCKS  = clk clk clk clk reg_clk
 export SCAN_SYNC_FIRST    = *_sync.stage1*
+# The flops with an asynchronous clear reach their chains through a buffer of
+# this cell, named after the flop.
+export SCAN_INPUT_BUFFER  = BUFx2_ASAP7_75t_L
 export SCAN_MAX_CHAIN     = 2000
 export SCAN_LANE_PITCH    = 10
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
@@ -113,3 +117,5 @@ export ECO_HOLD_MARGIN       = 12
 export ECO_SETUP_MARGIN      = 5
 export ECO_INPUT_HOLD_MARGIN = 10
 export ECO_HOLD_SETUP_MARGIN = 12
+# The final step does not see FILL_CELLS, and the ECO fills again.
+export ECO_FILL_CELLS        = $(FILL_CELLS)
