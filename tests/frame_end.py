@@ -27,7 +27,7 @@ def sources(build_dir):
         config = tomllib.load(handle)
     cell = os.path.join(build_dir, "clock_gate_cell.sv")
     with open(cell, "w") as model:
-        model.write(simulate.CLOCK_GATE_CELL)
+        model.write(simulate.RTL_CELLS)
     models = [path for macro in config.get("macro", []) for path in macro.get("model", [])]
     bench = [path for path in design["bench"]["files"] if path not in design["files"]]
     return [cell] + [os.path.join(ROOT, path) for path in design["files"] + models + bench]

@@ -23,7 +23,7 @@ ERROR_LINE = re.compile(r"^LATENCY errors (\d+)")
 def sources(build_dir, rtl_dir):
     cell = os.path.join(build_dir, "clock_gate_cell.sv")
     with open(cell, "w") as model:
-        model.write(simulate.CLOCK_GATE_CELL)
+        model.write(simulate.RTL_CELLS)
     files = [cell]
     for path, suffix in ((os.path.join(rtl_dir, "common"), ".sv"), (os.path.join(rtl_dir, "slice"), ".sv"),
                          (os.path.join(rtl_dir, "spine"), ".sv"), (os.path.join(ROOT, "tb", "models"), ".v")):

@@ -27,13 +27,19 @@ reset-x-netlist:
 	$(netsim_python) tests/reset_four_state.py --design netlist --threads $(NETSIM_JOBS)
 
 # SPOILED COPIES
-# Both checks must fail on a copy with a known fault, and on that fault alone.
+# Each run must fail on a copy with a known fault, and on that fault alone: two
+# slice chain links swapped, one top flop whose clear test_mode no longer
+# holds, and a reset taken away.
 netsim-spoiled:
 	mkdir -p build/netsim
 	-$(netsim_python) tests/scan_shift.py --level warp_slice --spoil --jobs $(NETSIM_JOBS) > build/netsim/scan_spoiled.log 2>&1
+	-$(netsim_python) tests/scan_shift.py --level skoll_warp --spoil clear --jobs $(NETSIM_JOBS) \
+		> build/netsim/scan_clear_spoiled.log 2>&1
 	-$(netsim_python) tests/reset_four_state.py --design netlist --spoil --threads $(NETSIM_JOBS) \
 		> build/netsim/reset_spoiled.log 2>&1
 	grep -v ' pass$$' build/netsim/scan_spoiled.log
+	grep -v ' pass$$' build/netsim/scan_clear_spoiled.log
 	cat build/netsim/reset_spoiled.log
 	grep -q '^SPOIL CAUGHT' build/netsim/scan_spoiled.log
+	grep -q '^SPOIL CAUGHT' build/netsim/scan_clear_spoiled.log
 	grep -q '^SPOIL CAUGHT' build/netsim/reset_spoiled.log

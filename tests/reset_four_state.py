@@ -35,9 +35,11 @@ def rtl_files(work, spoil):
     note = ""
     if spoil:
         collector = next(path for path in files if path.name == "spine_out_collect.sv")
-        text, count = re.subn(r"pix_valid <= 1'b0;", "pix_valid <= pix_valid;", collector.read_text())
-        if count == 0:
-            raise SystemExit("the collector has no reset of pix_valid to take away")
+        text, count = re.subn(r"pix_valid_next = 1'b0;", "pix_valid_next = pix_valid;", collector.read_text())
+        text, cleared = re.subn(r"\.clear_n(\s*)\(rst_async_n\)", r".clear_n\1(1'b1)", text)
+        count += cleared
+        if count < 2:
+            raise SystemExit("the collector has no synchronous and asynchronous reset of pix_valid to take away")
         copy = work / collector.name
         copy.write_text(text)
         files[files.index(collector)] = copy

@@ -66,7 +66,7 @@ def build(entries, rtl, models, bench, jobs, build_dir):
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
     cells = folder / "cells.sv"
-    cells.write_text(simulate.CLOCK_GATE_CELL)
+    cells.write_text(simulate.RTL_CELLS)
     original, copy = resized_copy(entries, folder)
     if original == PACKAGE:
         rtl = [PACKAGE] + [path for path in rtl if path != PACKAGE]

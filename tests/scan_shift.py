@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import os
 import random
 import re
@@ -24,8 +25,15 @@ LEVELS = {
     "warp_slice": {"chains": 8, "clocks": {}, "parts": ()},
     "skoll_warp": {"chains": 69, "clocks": {68: "reg_clk"}, "parts": ("warp_slice",)},
 }
-SHIFT_INPUTS = {"scan_en": "1'b1", "test_mode": "1'b1", "rst_n": "1'b1", "reg_rst_n": "1'b1"}
+SHIFT_INPUTS = {"scan_en": "1'b1", "test_mode": "1'b1"}
+RESETS = {"asserted": "1'b0", "released": "1'b1"}
+RESET_PORTS = ("rst_n", "reg_rst_n")
 CLOCKS = ("clk", "reg_clk")
+
+# Scan mux check, one trial per bit of a value
+GATES = ("and", "or", "nand", "nor", "xor", "xnor", "buf", "not")
+TRIALS = 16
+ALL_TRIALS = (1 << TRIALS) - 1
 
 
 # NETLIST READING
@@ -190,6 +198,8 @@ class Library:
         self.text = {}
         self.directions = {}
         self.function = {}
+        self.gates = {}
+        self.latches = set()
         self.primitives = []
         for path in sorted(KIT_MODELS.glob("asap7sc7p5t_*.v")) + [KIT_MODELS / "empty.v"]:
             source = path.read_text()
@@ -204,6 +214,38 @@ class Library:
                 gates = re.findall(r"^\s*(buf|not)\s*\(\s*(\w+)\s*,\s*(\w+)\s*\)\s*;", body.split("specify")[0], re.M)
                 if len(gates) == 1 and len(self.directions[name]) == 2:
                     self.function[name] = "buffer" if gates[0][0] == "buf" else "inverter"
+
+                # Gates of the function, in evaluation order
+                section = re.search(r"//\s*Function(.*?)//\s*Timing", body, re.S)
+                if section and re.search(r"\baltos_latch\b", section.group(1)):
+                    self.latches.add(name)
+                statements = [statement.strip() for statement in section.group(1).split(";")] if section else []
+                pending = []
+                for statement in statements:
+                    if not statement or statement.startswith("wire "):
+                        continue
+                    match = re.fullmatch(r"(\w+)\s*(?:\w+\s*)?\((.*)\)", statement, re.S)
+                    if not match or match.group(1) not in GATES:
+                        pending = None
+                        break
+                    terminals = [terminal.strip() for terminal in match.group(2).split(",")]
+                    if match.group(1) in ("buf", "not"):
+                        pending.append((match.group(1), terminals[:-1], terminals[-1:]))
+                    else:
+                        pending.append((match.group(1), terminals[:1], terminals[1:]))
+                known = {port for port, kind in self.directions[name].items() if kind == "input"} | {"1'b0", "1'b1"}
+                ordered = []
+                while pending:
+                    ready = [gate for gate in pending if all(operand in known for operand in gate[2])]
+                    if not ready:
+                        break
+                    for gate in ready:
+                        known.update(gate[1])
+                    ordered += ready
+                    pending = [gate for gate in pending if gate not in ready]
+                outputs = {port for port, kind in self.directions[name].items() if kind == "output"}
+                if pending == [] and outputs <= known:
+                    self.gates[name] = ordered
             self.primitives += [match.group(0) for match in
                                 re.finditer(r"^primitive\s+(\w+).*?^endprimitive", source, re.S | re.M)
                                 if match.group(0) not in self.primitives]
@@ -244,8 +286,29 @@ class Library:
         if "GCLK" in pins:
             return "clock gate"
         if "CLK" in pins:
-            return "flop"
+            return "latch" if kit in self.latches else "flop"
         return "logic"
+
+    def evaluate(self, cell_type, inputs):
+        """Values of a combinational cell's nets, one bit per trial, from the gates of its model."""
+        gates = self.gates.get(self.kit_name(cell_type))
+        if gates is None:
+            raise ValueError("the model of %s has no function that can be read" % cell_type)
+        values = dict(inputs, **{"1'b0": 0, "1'b1": ALL_TRIALS})
+        for operator, outputs, operands in gates:
+            result = values[operands[0]]
+            for operand in operands[1:]:
+                if operator in ("and", "nand"):
+                    result &= values[operand]
+                elif operator in ("or", "nor"):
+                    result |= values[operand]
+                else:
+                    result ^= values[operand]
+            if operator in ("nand", "nor", "xnor", "not"):
+                result ^= ALL_TRIALS
+            for output in outputs:
+                values[output] = result
+        return values
 
     def write(self, cells, path, leave_out=()):
         """Write models of the given cells and return those that have none."""
@@ -275,6 +338,7 @@ class Chain:
         self.parity = 0
         self.end = None
         self.flops = []
+        self.muxed = {}
         self.parts = []
         self.clocks = set()
         self.enables = set()
@@ -282,7 +346,7 @@ class Chain:
 
 
 class Tracer:
-    def __init__(self, module, library, part_chains):
+    def __init__(self, module, library, part_chains, seed=1):
         self.module = module
         self.library = library
         self.part_chains = part_chains
@@ -304,6 +368,9 @@ class Tracer:
             self.loads.setdefault(right, []).append((None, left))
             self.drivers[left] = (None, right)
         self.roots = {}
+        self.generator = random.Random(seed)
+        self.targets = None
+        self.cones = {}
 
     def root(self, net):
         """The input port that a clock or scan enable net comes from, through buffers, inverters and clock gates."""
@@ -334,9 +401,132 @@ class Tracer:
             self.roots[step] = found
         return found
 
+    def cone(self, net):
+        """Combinational cells and assignments ahead of a net in evaluation order, and the nets where they start."""
+        order = []
+        ordered = set()
+        starts = set()
+        done = set()
+        path = set()
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if expanded:
+                path.discard(current)
+                done.add(current)
+                number, pin = self.drivers[current]
+                step = (current, pin) if number is None else number
+                if step not in ordered:
+                    ordered.add(step)
+                    order.append(step)
+                continue
+            if current in done:
+                continue
+            if current in path:
+                raise ValueError("a combinational loop runs through %s" % current)
+            number, pin = self.drivers.get(current, (-1, None))
+            if number is None:
+                ahead = [pin]
+            elif number >= 0 and self.library.kind(self.module.cells[number].type) in ("buffer", "inverter", "logic"):
+                cell = self.module.cells[number]
+                ahead = []
+                for name, bits in cell.pins.items():
+                    if self.library.pin_direction(cell.type, name) == "input":
+                        if not bits:
+                            raise ValueError("input %s of %s is open" % (name, cell.name))
+                        ahead.append(bits[0])
+            else:
+                starts.add(current)
+                done.add(current)
+                continue
+            path.add(current)
+            stack.append((current, True))
+            stack += [(bit, False) for bit in ahead if bit not in done]
+        return order, starts
+
+    def behind(self):
+        """The chain inputs behind each combinational cell: D pins of flops without a scan twin, and any other
+        chain input with logic ahead of it."""
+        if self.targets is None:
+            self.targets = {}
+            inputs = [(("pin", bit), bit) for bit in sorted(self.ends)]
+            for number, cell in enumerate(self.module.cells):
+                kind = self.library.kind(cell.type)
+                if kind == "flop" and cell.pins.get("D"):
+                    inputs.append((("flop", number), cell.pins["D"][0]))
+                elif kind == "scan flop" and cell.pins.get("SI"):
+                    inputs.append((("pin", "SI of %s" % cell.name), cell.pins["SI"][0]))
+                elif kind == "part":
+                    inputs += [(("pin", "%s of %s" % (pin, cell.name)), self.part_net(number, pin))
+                               for pin in self.part_chains.get(cell.type, {})]
+            for target, net in inputs:
+                order, starts = self.cone(net)
+                if target[0] == "flop":
+                    self.cones[target[1]] = (order, starts)
+                for step in order:
+                    if isinstance(step, int) and self.library.kind(self.module.cells[step].type) == "logic":
+                        self.targets.setdefault(step, []).append(target)
+        return self.targets
+
+    def value(self, order, net, values, overrides):
+        """A net's value after a cone, one bit per trial, from the values where it starts and at chosen pins."""
+        values = dict(values)
+        for step in order:
+            if isinstance(step, tuple):
+                values[step[0]] = values[step[1]]
+                continue
+            cell = self.module.cells[step]
+            inputs = {pin: overrides[step, pin] if (step, pin) in overrides else values[bits[0]]
+                      for pin, bits in cell.pins.items() if self.library.pin_direction(cell.type, pin) == "input"}
+            results = self.library.evaluate(cell.type, inputs)
+            for pin, bits in cell.pins.items():
+                if bits and self.library.pin_direction(cell.type, pin) == "output":
+                    values[bits[0]] = results[pin]
+        return values[net]
+
+    def scan_mux(self, number, entries):
+        """Inversion from the chain to the D pin of a flop behind a scan mux, or why the flop is not behind one."""
+        order, starts = self.cones[number]
+        data = self.module.cells[number].pins["D"][0]
+
+        # Each pin that the chain reaches is tried alone as the mux input, then the pins of each net, then all,
+        # since the chain net often feeds the flop's functional logic as well.
+        groups = [[entry] for entry in entries]
+        for net in sorted({entry[3] for entry in entries}):
+            group = [entry for entry in entries if entry[3] == net]
+            if 1 < len(group) < len(entries):
+                groups.append(group)
+        if len(entries) > 1:
+            groups.append(entries)
+
+        reason = ""
+        for group in groups:
+            values = {net: self.generator.getrandbits(TRIALS) for net in starts}
+            values.update({net: ALL_TRIALS * (net == "1'b1") for net in starts if net in ("1'b0", "1'b1")})
+            values["test_mode"] = ALL_TRIALS
+            spare = {entry[:2]: self.generator.getrandbits(TRIALS) for entry in entries if entry not in group}
+            results = {}
+            for enable in (ALL_TRIALS, 0):
+                for chain in (0, ALL_TRIALS):
+                    overrides = dict(spare)
+                    overrides.update({entry[:2]: chain ^ (ALL_TRIALS * entry[2]) for entry in group})
+                    results[enable, chain] = self.value(order, data, dict(values, scan_en=enable), overrides)
+            shifted = (results[ALL_TRIALS, 0], results[ALL_TRIALS, ALL_TRIALS])
+            if shifted not in ((0, ALL_TRIALS), (ALL_TRIALS, 0)):
+                reason = "with scan_en at 1, D follows the chain in %d of %d trials" % (
+                    bin(shifted[0] ^ shifted[1]).count("1"), TRIALS)
+            elif results[0, 0] != results[0, ALL_TRIALS]:
+                reason = "with scan_en at 0, the chain reaches D in %d of %d trials" % (
+                    bin(results[0, 0] ^ results[0, ALL_TRIALS]).count("1"), TRIALS)
+            else:
+                return int(shifted[0] == ALL_TRIALS), ""
+        return None, reason
+
     def successors(self, net):
-        """Chain elements that a net reaches through buffers, inverters and assignments, with their inversion."""
+        """Chain elements that a net reaches through buffers, inverters, assignments and scan muxes, with their
+        inversion, and the flops behind its logic that turned out to have no scan mux."""
         found = []
+        entries = []
         seen = {net}
         queue = [(net, 0)]
         while queue:
@@ -356,11 +546,29 @@ class Tracer:
                         found.append(("flop", number, inverted))
                     elif kind == "part" and pin in self.part_chains.get(cell.type, {}):
                         found.append(("part", (number, pin), inverted))
+                    elif kind == "logic":
+                        entries.append((number, pin, inverted, current))
                 for bit, parity in following:
                     if bit not in seen:
                         seen.add(bit)
                         queue.append((bit, parity))
-        return found
+
+        # Scan muxes
+        reached = {}
+        for entry in entries:
+            for target in self.behind().get(entry[0], ()):
+                reached.setdefault(target, []).append(entry)
+        refused = []
+        for (kind, item), inputs in sorted(reached.items()):
+            if kind == "pin":
+                found.append(("logic", item, 0))
+                continue
+            inverted, reason = self.scan_mux(item, inputs)
+            if reason:
+                refused.append("%s is not behind a scan mux (%s)" % (self.module.cells[item].name, reason))
+            else:
+                found.append(("mux", item, inverted))
+        return found, refused
 
     def part_net(self, number, pin):
         cell = self.module.cells[number]
@@ -373,19 +581,25 @@ class Tracer:
         net = start
         on_chain = set()
         while True:
-            found = self.successors(net)
+            found, refused = self.successors(net)
+            through_logic = [item[1] for item in found if item[0] == "logic"]
+            if through_logic:
+                chain.errors.append("after %d flops, net %s reaches %s through logic"
+                                    % (chain.length, net, ", ".join(through_logic[:4])))
+                return chain
             if len(found) != 1:
-                where = ", ".join(str(item[1]) if item[0] != "flop" else self.module.cells[item[1]].name
+                where = ", ".join(self.module.cells[item[1]].name if item[0] in ("flop", "mux") else str(item[1])
                                   for item in found[:4])
-                chain.errors.append("after %d flops, net %s reaches %d chain elements%s"
-                                    % (chain.length, net, len(found), (": " + where) if found else ""))
+                chain.errors.append("after %d flops, net %s reaches %d chain elements%s%s"
+                                    % (chain.length, net, len(found), (": " + where) if found else "",
+                                       "; " + "; ".join(refused[:4]) if refused and not found else ""))
                 return chain
             kind, item, inverted = found[0]
             chain.parity ^= inverted
             if kind == "port":
                 chain.end = item
                 return chain
-            if kind == "flop":
+            if kind in ("flop", "mux"):
                 if item in on_chain:
                     chain.errors.append("after %d flops the chain loops back to %s"
                                         % (chain.length, self.module.cells[item].name))
@@ -396,8 +610,13 @@ class Tracer:
                 chain.flops.append(item)
                 output = "QN" if "QN" in cell.pins else "Q"
                 chain.parity ^= output == "QN"
-                chain.clocks.add(self.root(cell.pins["CLK"][0]))
-                chain.enables.add(self.root(cell.pins["SE"][0]))
+                clock = self.root(cell.pins["CLK"][0])
+                chain.clocks.add(clock)
+                if kind == "mux":
+                    chain.enables.add("scan_en")
+                    chain.muxed[item] = clock
+                else:
+                    chain.enables.add(self.root(cell.pins["SE"][0]))
                 net = cell.pins[output][0]
             else:
                 number, pin = item
@@ -413,22 +632,22 @@ class Tracer:
                 net = self.part_net(number, inner.end)
 
 
-def trace_level(modules, level, library):
+def trace_level(modules, level, library, seed):
     """Chains of a level from its scan inputs, through the parts' own chains."""
     chains_of = {}
     for name in LEVELS[level]["parts"] + (level,):
-        tracer = Tracer(modules[name], library, chains_of)
+        tracer = Tracer(modules[name], library, chains_of, seed)
         starts = sorted(modules[name].bits("scan_in"), key=lambda bit: int(bit.split("[")[1].rstrip("]")))
         chains = {bit: tracer.trace(bit) for bit in starts}
         chains_of[name] = chains
-        scan_flops = [number for number, cell in enumerate(modules[name].cells)
-                      if library.kind(cell.type) == "scan flop"]
-        placed = [number for chain in chains.values() for number in chain.flops]
-        plain = [cell for cell in modules[name].cells if library.kind(cell.type) == "flop"]
-        yield name, chains, scan_flops, placed, plain
+        flops = [number for number, cell in enumerate(modules[name].cells)
+                 if library.kind(cell.type) in ("scan flop", "flop")]
+        part_inputs = [(number, pin) for number, cell in enumerate(modules[name].cells)
+                       for pin in chains_of.get(cell.type, {}) if cell.type in library.parts]
+        yield name, chains, flops, part_inputs
 
 
-def judge_chains(level, chains, scan_flops, placed, problems):
+def judge_chains(level, module, chains, flops, part_inputs, problems):
     expected = LEVELS[level]
     if len(chains) != expected["chains"]:
         problems.append("%s: %d scan inputs, not %d" % (level, len(chains), expected["chains"]))
@@ -447,10 +666,19 @@ def judge_chains(level, chains, scan_flops, placed, problems):
             problems.append("%s chain %d is clocked by %s, not %s" % (level, index, ", ".join(sorted(chain.clocks)), clock))
         if chain.enables and chain.enables != {"scan_en"}:
             problems.append("%s chain %d takes its scan enable from %s" % (level, index, ", ".join(sorted(chain.enables))))
-    if len(placed) != len(set(placed)):
-        problems.append("%s: a flop is on two chains" % level)
-    if set(placed) != set(scan_flops):
-        problems.append("%s: %d scan flops, %d of them on chains" % (level, len(scan_flops), len(set(placed))))
+
+    # Every flop and every part chain on one chain
+    placed = collections.Counter(number for chain in chains.values() for number in chain.flops)
+    used = collections.Counter(part for chain in chains.values() for part in chain.parts)
+    misplaced = ["flop %s (%s) is on %s" % (module.cells[number].name, module.cells[number].type,
+                                            "%d chains" % placed[number] if placed[number] else "no chain")
+                 for number in flops if placed[number] != 1]
+    misplaced += ["chain %s of %s is on %s" % (pin, module.cells[number].name,
+                                               "%d chains" % used[number, pin] if used[number, pin] else "no chain")
+                  for number, pin in part_inputs if used[number, pin] != 1]
+    problems += ["%s: %s" % (level, text) for text in misplaced[:20]]
+    if len(misplaced) > 20:
+        problems.append("%s: %d more flops or part chains are not on exactly one chain" % (level, len(misplaced) - 20))
 
 
 # SPOILED COPY
@@ -465,12 +693,14 @@ def reconnect(text, cell, pin, net):
     return text[:start] + block + text[end:]
 
 
-def spoil(path, copy, module, chains):
+def spoil_swap(path, copy, module, chains):
     """Swap the scan inputs of two flops on different chains, so that each chain takes the other's tail."""
-    ordered = [chain for chain in chains.values() if len(chain.flops) > 40]
+    scan_flops = {chain.index: [number for number in chain.flops if "SI" in module.cells[number].pins]
+                  for chain in chains.values()}
+    ordered = [chain for chain in chains.values() if len(scan_flops[chain.index]) > 40]
     first, second = ordered[len(ordered) // 3], ordered[2 * len(ordered) // 3]
-    flop_a = module.cells[first.flops[15]]
-    flop_b = module.cells[second.flops[30]]
+    flop_a = module.cells[scan_flops[first.index][15]]
+    flop_b = module.cells[scan_flops[second.index][30]]
     text = Path(path).read_text()
     text = reconnect(text, flop_a, "SI", flop_b.pins["SI"][0])
     text = reconnect(text, flop_b, "SI", flop_a.pins["SI"][0])
@@ -479,16 +709,31 @@ def spoil(path, copy, module, chains):
         flop_a.name, first.index, flop_b.name, second.index)
 
 
+def spoil_clear(path, copy, module, chains):
+    """Give one flop behind a scan mux the reset port as its clear, which test mode then no longer holds."""
+    candidates = [(chain, number) for chain in chains.values() if not chain.errors
+                  for number in chain.muxed if "RESETN" in module.cells[number].pins]
+    if not candidates:
+        raise ValueError("no flop with a clear behind a scan mux on a whole chain")
+    chain, number = candidates[len(candidates) // 2]
+    flop = module.cells[number]
+    reset = "reg_rst_n" if chain.muxed[number] == "reg_clk" else "rst_n"
+    if reset not in module.ports:
+        raise ValueError("%s has no port %s" % (module.name, reset))
+    Path(copy).write_text(reconnect(Path(path).read_text(), flop, "RESETN", reset))
+    return {chain.index}, "clear of %s (chain %d) on the port %s" % (flop.name, chain.index, reset)
+
+
 # BENCH
-def write_bench(path, module, cycles):
+def write_bench(path, module, cycles, held):
     chains = len(module.bits("scan_in"))
     connections = []
     for port in module.ports:
         direction = module.directions[port]
         if port in CLOCKS:
             value = port
-        elif port in SHIFT_INPUTS:
-            value = SHIFT_INPUTS[port]
+        elif port in held:
+            value = held[port]
         elif port in ("scan_in", "scan_out"):
             value = port
         elif direction == "input":
@@ -628,12 +873,18 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--extra", type=int, default=100, help="pattern bits beyond the longest chain")
-    parser.add_argument("--spoil", action="store_true",
-                        help="simulate a copy with two chain links swapped, against the chains of the original")
+    parser.add_argument("--resets", choices=tuple(RESETS), default="asserted",
+                        help="reset ports during shift (asserted: test mode must hold the asynchronous clears)")
+    parser.add_argument("--spoil", nargs="?", const="swap", choices=("swap", "clear"),
+                        help="simulate a copy with two chain links swapped (swap, the default) or one muxed flop's "
+                             "clear on the reset port (clear), against the chains of the original")
     arguments = parser.parse_args()
+    if arguments.spoil == "clear" and arguments.resets != "asserted":
+        parser.error("--spoil clear is caught only with --resets asserted")
 
     level = arguments.level
-    work = Path(arguments.build_dir).resolve() / ("scan_%s%s" % (level, "_spoiled" if arguments.spoil else ""))
+    work = Path(arguments.build_dir).resolve() / ("scan_%s%s" % (
+        level, "_spoiled_" + arguments.spoil if arguments.spoil else ""))
     if work.exists():
         shutil.rmtree(work)
     work.mkdir(parents=True)
@@ -667,20 +918,36 @@ def main():
 
     problems = []
     traced = {}
-    for name, chains, scan_flops, placed, plain in trace_level(modules, level, library):
-        traced[name] = chains
-        judge_chains(name, chains, scan_flops, placed, problems)
-        if plain:
-            print("%s: %d flops without a scan twin, off every chain: %s" % (
-                name, len(plain), ", ".join(sorted(cell.name for cell in plain)[:12])))
+    try:
+        for name, chains, flops, part_inputs in trace_level(modules, level, library, arguments.seed):
+            traced[name] = chains
+            judge_chains(name, modules[name], chains, flops, part_inputs, problems)
+            print("%s: %d flops, %d of them behind a scan mux, %d on chains" % (
+                name, len(flops), sum(len(chain.muxed) for chain in chains.values()),
+                len({number for chain in chains.values() for number in chain.flops})))
+    except ValueError as error:
+        print("SCAN FAIL %s: the chains can't be traced (%s)" % (level, error))
+        return 1
     chains = traced[level]
     print("traced %d chains in %.0f s" % (len(chains), time.time() - started))
 
     spoiled = ""
     if arguments.spoil:
-        spoiled_chains, spoiled = spoil(copies[level], work / ("%s_spoiled.v" % level), modules[level], chains)
-        copies[level] = work / ("%s_spoiled.v" % level)
+        copy = work / ("%s_spoiled.v" % level)
+        try:
+            spoiled_chains, spoiled = {"swap": spoil_swap, "clear": spoil_clear}[arguments.spoil](
+                copies[level], copy, modules[level], chains)
+        except (IndexError, ValueError) as error:
+            print("SCAN FAIL %s: no spoiled copy (%s)" % (level, error))
+            return 1
+        copies[level] = copy
         print("spoiled copy: %s" % spoiled)
+
+    # Reset ports held through the shift
+    held = dict(SHIFT_INPUTS, **{port: RESETS[arguments.resets] for port in RESET_PORTS})
+    resets = [port for port in RESET_PORTS if port in modules[level].ports]
+    print("resets %s during shift: %s" % (arguments.resets, ", ".join(
+        "%s at %s" % (port, held[port][-1]) for port in resets) or "no reset port"))
 
     # Cell models, with the project's clock gate and macro models in place of the kit's
     gate = work / "clock_gate_cell.sv"
@@ -696,7 +963,7 @@ def main():
     generator = random.Random(arguments.seed)
     width = len(chains)
     pattern = [[generator.getrandbits(1) for _ in range(width)] for _ in range(cycles)]
-    write_bench(work / "scan_shift_tb.sv", modules[level], cycles)
+    write_bench(work / "scan_shift_tb.sv", modules[level], cycles, held)
     files = [work / "cells.v", gate] + sorted(MACRO_MODELS.glob("*.v")) + list(copies.values()) + \
         [work / "scan_shift_tb.sv"]
 
