@@ -3,8 +3,6 @@
   "files": [
     "rtl/common/skoll_pkg.sv",
     "rtl/common/clock_gate.sv",
-    "rtl/common/reset_sync.sv",
-    "rtl/common/scan_clear_dff.sv",
     "rtl/common/sram_256x256.sv",
     "rtl/common/sync_2ff.sv",
     "rtl/slice/sram_256x128.sv",
