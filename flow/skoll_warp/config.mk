@@ -58,9 +58,6 @@ export SCAN_FLOP_MAP      = DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
 export SCAN_KEEP_CELLS    = ICG* DHL* DLL* DFFASRHQNx1
 export SCAN_CHAIN_CLOCKS  = clk clk clk clk reg_clk
 export SCAN_SYNC_FIRST    = *_sync.stage1*
-# The flops with an asynchronous clear reach their chains through a buffer of
-# this cell, named after the flop.
-export SCAN_INPUT_BUFFER  = BUFx2_ASAP7_75t_L
 export SCAN_MAX_CHAIN     = 2000
 export SCAN_LANE_PITCH    = 10
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
