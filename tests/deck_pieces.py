@@ -46,15 +46,46 @@ def rest_boxes(die, banks, span):
     return boxes
 
 
+# Blocks of windows over a parent's die: on its spine, the columns between
+# the hardened blocks' columns, or beside it, each side's columns apart
+def level_boxes(die, blocks, span, part):
+    columns, rows, pitch_x, pitch_y = window_grid(die)
+    lefts = [box for box in blocks if box[2] <= die[0] / 2]
+    rights = [box for box in blocks if box[0] >= die[0] / 2]
+    if not lefts or not rights:
+        raise SystemExit("FAIL: no hardened blocks on both sides of the die")
+    spine = (max(box[2] for box in lefts), min(box[0] for box in rights))
+    on_spine = [column * pitch_x < spine[1] and (column + 1) * pitch_x > spine[0] for column in range(columns)]
+    runs = []
+    for column in range(columns):
+        if on_spine[column] != (part == "spine"):
+            continue
+        if runs and runs[-1][-1] == column - 1 and len(runs[-1]) < span:
+            runs[-1].append(column)
+        else:
+            runs.append([column])
+    boxes = []
+    for run in runs:
+        for row in range(0, rows, span):
+            boxes.append((run[0] * pitch_x, row * pitch_y, (run[-1] + 1) * pitch_x, min(rows, row + span) * pitch_y))
+    return boxes
+
+
 def window_box(window, pitch_x, pitch_y):
     column, row = window
     return (column * pitch_x, row * pitch_y, (column + 1) * pitch_x, (row + 1) * pitch_y)
 
 
-def cut(gds, boxes, folder, name):
+def cut(gds, boxes, folder, name, drop=None):
     layout = db.Layout()
     layout.read(gds)
     top = layout.top_cell()
+    if drop:
+        dropped = [instance for instance in top.each_inst() if instance.cell.name == drop]
+        if not dropped:
+            raise SystemExit(f"FAIL: {gds} places no cell {drop}")
+        for instance in dropped:
+            instance.delete()
     paths = []
     for index, (left, bottom, right, top_edge) in enumerate(boxes):
         region = db.DBox(left - HALO_UM, bottom - HALO_UM, right + HALO_UM, top_edge + HALO_UM)
@@ -147,10 +178,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--areas", choices=("banks", "rest"), required=True,
-                        help="each bank's area with a margin, or blocks of windows over the rest of the die")
-    parser.add_argument("--span", type=int, default=2, help="windows a side of a block of the rest")
-    parser.add_argument("--macro", default="fakeram_256x128")
+    parser.add_argument("--areas", choices=("banks", "rest", "spine", "sides"), required=True,
+                        help="a block's banks with a margin, or blocks of windows over the rest of its die; "
+                        "a parent's spine, or the rest of its die, with the hardened blocks' own layout left out")
+    parser.add_argument("--span", type=int, default=2, help="windows a side of a block of windows")
+    parser.add_argument("--macro", default="fakeram_256x128", help="the banks of a block")
+    parser.add_argument("--block", default="warp_slice", help="the hardened block of a parent")
+    parser.add_argument("--block-lef", help="its abstract, for its size")
+    parser.add_argument("--first", type=int, default=0, help="the first piece to run")
+    parser.add_argument("--count", type=int, help="how many pieces to run, from the first")
     parser.add_argument("--deck", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                        "platforms", "asap7", "drc", "asap7.lydrc"))
     parser.add_argument("--allowed-from", nargs="+", required=True,
@@ -161,18 +197,37 @@ def main():
 
     folder = Path(args.out).resolve()
     folder.mkdir(parents=True, exist_ok=True)
-    lef = nested_pin_markers.PLATFORM / "lef" / f"{args.macro}.lef"
-    banks, die = bank_boxes(args.def_path, args.macro, lef)
-    if not banks:
-        raise SystemExit(f"FAIL: no {args.macro} placed in {args.def_path}")
-    kept_banks = [(box[0] - KEEP_UM, box[1] - KEEP_UM, box[2] + KEEP_UM, box[3] + KEEP_UM) for box in banks]
-    if args.areas == "banks":
-        pieces = kept_banks
-        name = "bank_area"
+    drop = None
+    if args.areas in ("banks", "rest"):
+        lef = nested_pin_markers.PLATFORM / "lef" / f"{args.macro}.lef"
+        banks, die = bank_boxes(args.def_path, args.macro, lef)
+        if not banks:
+            raise SystemExit(f"FAIL: no {args.macro} placed in {args.def_path}")
+        kept_banks = [(box[0] - KEEP_UM, box[1] - KEEP_UM, box[2] + KEEP_UM, box[3] + KEEP_UM) for box in banks]
+        if args.areas == "banks":
+            pieces = kept_banks
+            name = "bank_area"
+        else:
+            pieces = rest_boxes(die, kept_banks, args.span)
+            name = "piece"
     else:
-        pieces = rest_boxes(die, kept_banks, args.span)
-        name = "piece"
-    paths = cut(args.gds, pieces, folder, name)
+        found, die = nested_pin_markers.placements(args.def_path, args.block)
+        if not args.block_lef:
+            raise SystemExit(f"FAIL: --areas {args.areas} needs --block-lef")
+        _, size = nested_pin_markers.lef_pins(args.block_lef, "M4")
+        blocks = [nested_pin_markers.place((0.0, 0.0, size[0], size[1]), size, x, y, orient) for _, x, y, orient in found]
+        if not blocks:
+            raise SystemExit(f"FAIL: no {args.block} placed in {args.def_path}")
+        banks = []
+        pieces = level_boxes(die, blocks, args.span, args.areas)
+        name = args.areas
+        drop = args.block
+    whole = args.first == 0 and args.count is None
+    last = len(pieces) if args.count is None else min(len(pieces), args.first + args.count)
+    pieces = pieces[args.first:last]
+    if not pieces:
+        raise SystemExit("FAIL: no piece to run")
+    paths = cut(args.gds, pieces, folder, name if whole else f"{name}{args.first}_", drop)
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         reports = list(pool.map(lambda path: run_deck(args.deck, path, path.with_suffix(".lyrdb"), path.with_suffix(".log")),
                                 paths))
@@ -208,7 +263,7 @@ def main():
             window = window_box((column, row), pitch_x, pitch_y)
             if any(nested_pin_markers.inside(window, piece) for piece in pieces):
                 covered.append((column, row))
-    with open(folder / "windows.txt", "w") as stream:
+    with open(folder / ("windows.txt" if whole else f"windows{args.first}.txt"), "w") as stream:
         stream.write("".join(f"{column} {row}\n" for column, row in covered))
 
     print(f"{len(pieces)} pieces judged, {len(covered)} of sign-off's {columns * rows} windows wholly inside them")
