@@ -13,6 +13,7 @@ SIGNOFF_CORES = 8
 .PHONY: all ci test-model model bench sizes latency frame-end frame-end-spoiled check-floorplan check-layout equivalence-placed early signoff
 .PHONY: clean-layout layout-warp_slice layout-skoll_warp signoff-warp_slice signoff-skoll_warp check-nested-pins check-nested-pins-spoiled handoff views
 .PHONY: drc-seeds-warp_slice drc-banks-warp_slice drc-rest-warp_slice drc-windows-warp_slice
+.PHONY: drc-sides-skoll_warp drc-spine-skoll_warp drc-windows-skoll_warp
 .PHONY: $(addprefix early-,$(LEVELS))
 
 all: synth layout-warp_slice layout-skoll_warp
@@ -175,6 +176,26 @@ drc-banks-warp_slice:
 
 drc-rest-warp_slice:
 	$(DECK_PIECES) --areas rest --out build/signoff/warp_slice.restdrc --jobs $(DECK_JOBS)
+
+# The top's own layout the same way, in blocks of 4 by 4 windows: on the
+# spine, and beside it over the slices and their channels, with the slices'
+# own layout left out. A spine piece holds cells and takes minutes, so
+# DECK_FIRST and DECK_COUNT run a share of them.
+TOP_DECK_PIECES = $(KLAYOUT_PYTHON) tests/deck_pieces.py --gds build/skoll_warp/final.gds --def build/skoll_warp/final.def \
+	--block-lef build/warp_slice/abstract/warp_slice.lef --span 4 --jobs $(DECK_JOBS) \
+	--allowed-from build/signoff/skoll_warp/drc/violations.txt build/signoff/warp_slice/drc/violations.txt
+DECK_FIRST ?= 0
+
+drc-sides-skoll_warp:
+	$(TOP_DECK_PIECES) --areas sides --out build/signoff/skoll_warp.sidesdrc
+
+drc-spine-skoll_warp:
+	$(TOP_DECK_PIECES) --areas spine --out build/signoff/skoll_warp.spinedrc --first $(DECK_FIRST) $(if $(DECK_COUNT),--count $(DECK_COUNT))
+
+drc-windows-skoll_warp:
+	$(KLAYOUT_PYTHON) tests/drc_windows.py --def build/skoll_warp/final.def \
+		$(addprefix --stand-in ,$(wildcard build/signoff/skoll_warp.sidesdrc/windows*.txt build/signoff/skoll_warp.spinedrc/windows*.txt)) \
+		build/signoff/skoll_warp
 
 drc-windows-warp_slice:
 	$(KLAYOUT_PYTHON) tests/drc_windows.py --def build/warp_slice/final.def --need 0.9 \

@@ -2,6 +2,7 @@
 """Run the flow's DRC deck over pieces cut out of a GDS, side by side, and judge the markers inside them."""
 import argparse
 import concurrent.futures
+import json
 import os
 import subprocess
 import sys
@@ -232,13 +233,23 @@ def main():
         reports = list(pool.map(lambda path: run_deck(args.deck, path, path.with_suffix(".lyrdb"), path.with_suffix(".log")),
                                 paths))
 
+    # A run's marker file also holds the rules that it judged, and its report
+    # names those that failed
     allowed = set()
     for path in args.allowed_from:
+        rules = set()
         for number, line in enumerate(Path(path).read_text().splitlines(), 1):
             words = line.split()
             if len(words) != 5:
                 raise SystemExit(f"FAIL: unread line {number} in {path}: {line}")
-            allowed.add(words[0])
+            rules.add(words[0])
+        report = Path(path).resolve().parent.parent / "report.json"
+        if not report.exists():
+            raise SystemExit(f"FAIL: no report {report} beside {path}")
+        items = json.loads(report.read_text())["checks"]["drc"]["items"]
+        rules -= {item["name"][len("rule/"):] for item in items
+                  if item["name"].startswith("rule/") and item["status"] != "pass"}
+        allowed |= rules
 
     counts = {}
     outside = []
