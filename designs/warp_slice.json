@@ -42,6 +42,7 @@
       "rtl/spine/spine_pipe.sv",
       "rtl/spine/spine_req_arb.sv",
       "rtl/spine/spine_vertex_bcast.sv",
+      "tb/spine_cells.v",
       "tb/warp_bench_pkg.sv",
       "tb/fabric_model.sv",
       "tb/pixel_sink.sv",
