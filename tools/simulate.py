@@ -4,6 +4,7 @@ The project's simulation scripts call build() and never name the tool, so
 another simulator can take its place here.
 """
 import subprocess
+from pathlib import Path
 
 SIMULATOR = ["poppy", "verilate"]
 
@@ -18,21 +19,8 @@ CLOCK_GATE_CELL = """module ICGx1_ASAP7_75t_R (output logic GCLK, input logic EN
 endmodule
 """
 
-SCAN_CELLS = """module BUFx2_ASAP7_75t_L (output logic Y, input logic A);
-  assign Y = A;
-endmodule
-
-module AO22x1_ASAP7_75t_L (output logic Y, input logic A1, input logic A2, input logic B1, input logic B2);
-  assign Y = (A1 & A2) | (B1 & B2);
-endmodule
-
-module OR2x2_ASAP7_75t_L (output logic Y, input logic A, input logic B);
-  assign Y = A | B;
-endmodule
-"""
-
 # Kit cells that the RTL instantiates
-RTL_CELLS = CLOCK_GATE_CELL + "\n" + SCAN_CELLS
+RTL_CELLS = CLOCK_GATE_CELL + "\n" + (Path(__file__).resolve().parent.parent / "tb" / "spine_cells.v").read_text()
 
 
 def build(files, top, object_dir, program, log_path, jobs=4, options=()):
