@@ -194,6 +194,8 @@ def main():
                         help="marker files whose rules are allowed, such as sign-off's list of stock-rule markers")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--judge-only", action="store_true",
+                        help="judge the reports of an earlier run of the same pieces, with this allowed list")
     args = parser.parse_args()
 
     folder = Path(args.out).resolve()
@@ -228,10 +230,17 @@ def main():
     pieces = pieces[args.first:last]
     if not pieces:
         raise SystemExit("FAIL: no piece to run")
-    paths = cut(args.gds, pieces, folder, name if whole else f"{name}{args.first}_", drop)
-    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        reports = list(pool.map(lambda path: run_deck(args.deck, path, path.with_suffix(".lyrdb"), path.with_suffix(".log")),
-                                paths))
+    stem = name if whole else f"{name}{args.first}_"
+    if args.judge_only:
+        reports = [folder / f"{stem}{index}.lyrdb" for index in range(len(pieces))]
+        missing = [str(report) for report in reports if not report.exists()]
+        if missing:
+            raise SystemExit(f"FAIL: {len(missing)} reports of the earlier run are missing, such as {missing[0]}")
+    else:
+        paths = cut(args.gds, pieces, folder, stem, drop)
+        with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+            reports = list(pool.map(lambda path: run_deck(args.deck, path, path.with_suffix(".lyrdb"),
+                                                          path.with_suffix(".log")), paths))
 
     # A run's marker file also holds the rules that it judged, and its report
     # names those that failed
