@@ -339,9 +339,10 @@ def check_scan(layout, chains, count, settings, fail):
     plain = [name for name, (master, *_) in layout.components.items() if master.startswith("DFFHQN")]
     if plain:
         fail("scan", f"{len(plain)} flops were not swapped, such as {plain[0]}")
-    scan_flops = sum(1 for master, *_ in layout.components.values() if master.startswith("SDFH"))
-    if scan_flops != sum(chain[2] for chain in chains):
-        fail("scan", f"{scan_flops} scan flops, {sum(chain[2] for chain in chains)} of them on chains")
+    # Scan flops, and the flops with an asynchronous clear behind their scan muxes
+    flops = sum(1 for master, *_ in layout.components.values() if master.startswith(("SDFH", "DFFASRHQN")))
+    if flops != sum(chain[2] for chain in chains):
+        fail("scan", f"{flops} flops, {sum(chain[2] for chain in chains)} of them on chains")
 
 
 # RUN
@@ -382,8 +383,8 @@ def spoil(def_path, settings_path, folder):
     band = re.search(r"- LAYER M6 RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)",
                      text if "BLOCKAGES" in text else placed.read_text())
     middle = (int(band.group(2)) + int(band.group(4))) // 2
-    text = text.replace("+ ROUTED M4 0", f"+ ROUTED M6 288 + SHAPE STRIPE ( 0 {middle} ) ( 132000 {middle} )\n"
-                        "      NEW M4 0", 1)
+    text = re.sub(r"\+ ROUTED (M\d+ \d+)", lambda found: f"+ ROUTED M6 288 + SHAPE STRIPE ( 0 {middle} ) "
+                  f"( 132000 {middle} )\n      NEW {found.group(1)}", text, count=1)
     text = re.sub(r"(- \S+ \w+_ASAP7_75t_)L ", r"\1SL ", text)
     text = text.replace("+ ROUTED M4 0", "+ ROUTED M7 0", 1) if "+ ROUTED M4 0" in text else text
     bad_def = Path(folder) / "spoiled.def"
