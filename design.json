@@ -72,7 +72,8 @@
       "+test=registers +reg_period_ns=1.25 +seed=4",
       "+test=resets +verilator+rand+reset+2 +seed=5",
       "+test=traffic_resets +reg_period_ns=1.25 +seed=6",
-      "+test=directed +reg_period_ns=1.25 +seed=7"
+      "+test=directed +reg_period_ns=1.25 +seed=7",
+      "+test=test_reset +reg_period_ns=1.25 +seed=8"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1207,6 +1207,45 @@ module skoll_warp_tb;
              cycle, SWEEP_COLUMNS, 8 * window_columns, walk_checked[0], walk_checked[1]);
   endtask
 
+  // TEST: RESET IN TEST MODE
+  // scan_en stays low throughout. test_mode keeps the synchronizers' own flops from clearing, so in test mode
+  // rst_n reaches the clk side only through their bypass.
+  task automatic test_test_mode_reset();
+    start_bench(64, 6);
+    wait_drain();
+
+    // registers away from their reset values
+    csr_write_word(REG_BASE_L_LO, 32'h5A5A_5A40);
+    csr_write_word(REG_BASE_R_HI, 32'h0000_00A5);
+    csr_write_word(REG_MESH_ADDR, 32'h0000_0123);
+    csr_write_word(REG_MESH_DATA0, 32'hDEAD_BEEF);
+    csr_expect(REG_BASE_L_LO, 32'h5A5A_5A40);
+    csr_expect(REG_BASE_R_HI, 32'h0000_00A5);
+    csr_expect(REG_MESH_ADDR, 32'h0000_0123);
+    csr_expect(REG_MESH_DATA0, 32'hDEAD_BEEF);
+    csr_expect(REG_STATUS, 32'h0);
+
+    // rst_n alone in test mode
+    @(negedge clk);
+    test_mode = 1'b1;
+    pulse_rst(RESET_CYCLES);
+    @(negedge clk);
+    test_mode = 1'b0;
+
+    // The registers are read before the reset that follows the return from test mode, so that only the pulse
+    // in test mode can have reset them and started the drain.
+    csr_expect(REG_STATUS, STATUS_DRAIN);
+    check_reset_values(1'b1);
+    wait_drain();
+    csr_expect(REG_STATUS, 32'h0);
+
+    // the reset that follows the return
+    pulse_rst(RESET_CYCLES);
+    csr_expect(REG_STATUS, STATUS_DRAIN);
+    csr_write_word(REG_BASE_L_LO, 32'hA5A5_A5A0);
+    csr_expect(REG_BASE_L_LO, 32'hA5A5_A5A0);
+  endtask
+
   // TEST: FRAME END
   // Two whole frames with no reset between them. The second starts on its own, on bases written during the
   // first, and ends after ENABLE is cleared in it. The mesh folds back at vertex row 15, so that the last band
@@ -1414,6 +1453,7 @@ module skoll_warp_tb;
       "resets": test_resets();
       "traffic_resets": test_traffic_resets();
       "directed": test_directed();
+      "test_reset": test_test_mode_reset();
       "frame_end": test_frame_end();
       default: fail($sformatf("no test named %s", name));
     endcase
