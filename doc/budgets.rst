@@ -145,30 +145,29 @@ scan out  102.3  189.8  335.4  487.0  97.5  203.6  358.6  516.3
 Flat slack of the release build
 -------------------------------
 
-The release 1.1 build of 1c894a8 (run 17) was timed flat by
+The release 1.2 build of b52f422 (run 18) was timed flat by
 ``make flat-timing`` with the same budgets, on the routed netlists and the
 flow's SPEF files with propagated clocks. Every slice port group meets setup
 and hold in all eight contexts, at SS and FF, in func and in shift. The worst
-setup margin of a port group is 221.0 ps (fill in, l2) and the worst hold
-margin 26.4 ps (scan in, r0, at FF). The worst paths overall are inside a
-slice (setup +17.4 ps at SS) and inside the top (hold +8.4 ps at FF, at a
-fabric input). The slice layout is release 1.0's. Against release 1.0's
-build (run 11) only the scan groups moved by more than 1 ps, by up to 8.9 ps,
-since the top's end of each chain changed with its layout.
+setup margin of a port group is 255.8 ps (fill in, r0) and the worst hold
+margin 27.3 ps (px out, l1, at FF). The worst paths overall are inside a
+slice (setup +17.4 ps at SS) and inside the top (hold +7.6 ps at FF). The
+slice's netlist is release 1.1's; the groups moved with the top's new layout.
+The tables below are printed by ``python3 tests/budget_revision.py --contexts``.
 
 Setup at SS, func (ps)
 
 ========  =====  =====  =====  =====  =====  =====  =====  =====
 group     l0     l1     l2     l3     r0     r1     r2     r3
 ========  =====  =====  =====  =====  =====  =====  =====  =====
-fill in   303.3  262.7  221.0  287.4  320.3  223.1  239.4  314.8
-vtx in    579.9  564.1  543.7  567.7  589.1  554.2  526.5  574.4
-vtx out   602.5  620.5  641.2  604.8  621.2  631.9  584.8  624.6
-treq in   412.1  431.7  397.4  422.4  433.0  386.3  400.6  434.8
-treq out  554.6  544.5  548.2  561.8  528.0  525.9  541.4  565.7
-px in     596.5  566.6  563.8  575.2  605.9  546.7  552.7  585.2
-px out    548.2  553.1  555.1  612.3  527.0  548.0  556.1  619.4
-rst_n in  480.0  445.8  496.6  473.3  520.3  378.8  441.7  516.8
+fill in   264.9  270.1  260.2  295.7  255.8  275.1  278.9  306.5
+vtx in    549.2  548.6  561.4  567.2  564.4  535.4  552.5  559.1
+vtx out   619.8  638.9  562.7  605.9  642.1  623.6  535.8  633.1
+treq in   393.0  407.7  426.7  386.8  412.9  434.9  429.1  432.6
+treq out  560.5  573.5  523.3  557.7  563.9  552.8  514.9  548.5
+px in     567.4  546.2  572.9  601.7  577.7  575.3  568.0  598.3
+px out    561.9  571.6  549.6  556.0  565.4  597.6  539.4  563.2
+rst_n in  515.5  483.5  513.2  480.0  458.2  415.9  405.9  474.8
 ========  =====  =====  =====  =====  =====  =====  =====  =====
 
 Hold at FF, func (ps)
@@ -176,14 +175,14 @@ Hold at FF, func (ps)
 ========  =====  =====  =====  =====  =====  =====  =====  =====
 group     l0     l1     l2     l3     r0     r1     r2     r3
 ========  =====  =====  =====  =====  =====  =====  =====  =====
-fill in   92.0   83.9   86.8   75.9   66.5   71.5   80.9   70.5
-vtx in    46.9   59.1   59.3   48.4   42.9   57.4   62.8   41.2
-vtx out   52.7   43.8   38.2   54.1   44.7   36.7   62.9   46.1
-treq in   107.5  99.5   107.3  101.7  94.6   113.7  107.2  95.7
-treq out  36.2   34.8   40.7   26.9   46.1   41.4   38.9   27.1
-px in     54.6   72.3   68.9   75.3   51.2   79.5   75.5   66.8
-px out    34.5   33.4   51.1   26.9   41.9   36.7   34.0   28.1
-rst_n in  120.1  139.3  110.5  121.9  99.1   170.7  132.9  100.7
-scan in   29.5   102.6  299.9  390.5  26.4   120.4  304.5  438.3
-scan out  120.7  202.4  367.4  519.6  109.9  235.7  400.9  493.5
+fill in   80.3   66.3   78.8   79.8   79.9   75.2   79.8   74.5
+vtx in    54.1   46.0   51.3   43.9   52.0   51.3   47.5   48.1
+vtx out   45.1   37.7   75.5   49.8   33.7   46.8   85.7   40.5
+treq in   111.8  105.3  99.3   119.7  99.5   90.4   96.3   96.6
+treq out  30.4   29.4   44.7   31.2   32.2   29.0   65.9   38.1
+px in     65.6   75.4   62.6   59.4   56.2   65.4   65.5   60.7
+px out    31.4   27.3   51.8   34.2   38.0   28.7   55.7   40.6
+rst_n in  104.5  116.2  103.6  119.1  126.8  146.2  148.9  115.6
+scan in   38.1   77.2   265.2  357.3  39.7   115.2  301.4  432.8
+scan out  121.9  207.9  381.9  494.1  98.0   227.9  350.0  487.8
 ========  =====  =====  =====  =====  =====  =====  =====  =====

@@ -180,7 +180,10 @@ Resets
 ------
 
 Both resets are active low, asserted asynchronously and released
-synchronously inside the block. ``test_mode`` bypasses the synchronizers.
+synchronously inside the block. ``test_mode`` bypasses the synchronizers, and
+holds the asynchronous clears of their flops and of the four port flops
+inactive, so that every flop of the block shifts on its scan chain whatever
+the resets do.
 
 ===============  =================  ================================================
 reset            minimum low        clears
@@ -256,7 +259,7 @@ constraints count the slices' registers as well, which arrive earlier, and
 name a slice register 12.8 ps (FF) before the top's own reference. The
 ``clk`` inputs then read their hold that much worse than the top alone. The
 layout's final hold repair gives these inputs 10 ps more hold margin for
-this reason, and flat timing reads +8.4 ps of hold at the worst of them.
+this reason, and flat timing reads +7.6 ps for the top's own hold at FF.
 
 ============================================  ===========  ============  ============
 top ports                                     clock        outside, max  outside, min
@@ -330,20 +333,18 @@ own views. The models are in func mode. ASAP7's extraction rules hold one
 model, so one SPEF serves all three corners. It is the flow's own extraction
 of the final layout, and sign-off also extracts a single set for every corner.
 
-Not signed off
---------------
+Sign-off
+--------
 
-The slice's whole and release sign-off runs pass. The top's whole run ends
-SIGNOFF OPEN on one item alone, its DRC row for M4.W.3 (9,642 markers). The sign-off command's
-DRC does not draw the pins of the ``fakeram_256x128`` banks nested in the
-slice GDS, so the slice grid's vias on those M4 supply pins read as narrow
-M4. The slice's own run draws the pins and passes. ``make check-nested-pins``
-stands in: it finds every marker on a bank pin, and fails when the markers
-are moved 0.2 um off them. The top's release run, which excuses no pending
-item, fails on this row alone, with the same 9,642 markers. Two project items
-stay open beside it, the one mutant that survives at the top and the share
-of the slice's DRC windows that sign-off has judged. None of them changes
-the hand-off files.
+Both levels' whole sign-off runs in the release 1.2 build are SIGNOFF PASS,
+the top's DRC with no marker judged. The slice grid's vias onto the banks'
+M4 supply pins give each cut a pad of the minimum height, which is legal
+where the banks' pins are not drawn, so a parent that places the slice GDS
+without the banks' layout reads no M4.W.3 marker there. ``make
+check-nested-pins`` fails on any such marker on a bank pin. The release runs
+(``signoff run --release``) of release 1.2 have not been run yet. One project
+item stays open in ``signoff/pending``, the three mutants that survive at the
+top, which passes its bars. It does not change the hand-off files.
 
 The sign-off runs leave some things out, and say so in their notes:
 
@@ -353,7 +354,9 @@ The sign-off runs leave some things out, and say so in their notes:
   random cycles rather than a proof.
 - DRC runs on a fifth of the die's 10 um windows (76 of 378 in the slice,
   770 of 3,850 at the top), and markers in rules that stock blocks also
-  break are not judged.
+  break are not judged. The flow's own deck, run over pieces of the GDS,
+  judged every window of the slice and the 2,860 windows of the top beside
+  its spine.
 - The kit has no LVS deck. The GDS's metal and vias are traced to the cells'
   pins, and no device is extracted.
 - The memories' timing views are typical only, and their power is the

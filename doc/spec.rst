@@ -692,13 +692,21 @@ die         343.062 x 1095.660   two slices and the 77.3 um spine wide, four
                                  slice rows and three 12 um channels tall
 ==========  ===================  =========================================
 
-Since the freeze, one RTL change has been made. Commit e63355f removes the
+Since the freeze, two RTL changes have been made. Commit e63355f removes the
 directory's stale-fill state, which frame start entered for an entry whose
 fill was still pending. The coverage report of the sign-off bench showed its
 branches never taken, and the tile protocol model holds that no read is
 outstanding when a frame ends (its early frame start counterexample shows the
 fault that the state once guarded). Frame start now invalidates every entry,
 and a fill makes its pending entry valid.
+
+Commit 042e71f puts the top's twelve flops that clear asynchronously on the
+scan chains (Modes), as the requirements' full scan asks: each takes a scan
+mux ahead of its data input and a clear that ``test_mode`` holds inactive.
+The kit cells that it instantiates (a buffer ahead of each mux's scan input,
+the clear gate beside each flop and the synchronizers' bypass mux) are kept
+by synthesis, which otherwise shared them across the spine or gave the mux a
+consensus term of the raw reset. The slice RTL is unchanged.
 
 The slice outline was derived from the netlist at the freeze (40,215 cells).
 Synthesis reads the slice port budgets, and after the one budget revision

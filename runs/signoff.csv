@@ -1,19 +1,19 @@
 name,figure,value
 skoll_warp,bench_pixels_per_cycle,1.9009
 skoll_warp,bench_pixels_per_cycle_latency200,1.9151
-skoll_warp,cell_area_um2,6777.41
+skoll_warp,cell_area_um2,6822.75
 skoll_warp,core_area_um2,84666
 skoll_warp,die_area_um2,375879
 skoll_warp,excepted_endpoints,460
 skoll_warp,exceptions,13
-skoll_warp,hold_slack_ns,0.013953
+skoll_warp,hold_slack_ns,0.0138
 skoll_warp,max_delays_ns,0.909
 skoll_warp,period_ns,0.909
-skoll_warp,power_mw,440.754
-skoll_warp,setup_slack_ns,0.014599
-skoll_warp,synth_cells,18500
-skoll_warp,timed_endpoints,39277
-skoll_warp,wire_length_um,1.53335e+06
+skoll_warp,power_mw,440.899
+skoll_warp,setup_slack_ns,0.00833
+skoll_warp,synth_cells,18479
+skoll_warp,timed_endpoints,39281
+skoll_warp,wire_length_um,1.53726e+06
 warp_slice,bench_pixels_per_cycle,1.9009
 warp_slice,bench_pixels_per_cycle_latency200,1.9151
 warp_slice,cell_area_um2,9483.81
