@@ -355,8 +355,8 @@ The sign-off runs leave some things out, and say so in their notes:
 - DRC runs on a fifth of the die's 10 um windows (76 of 378 in the slice,
   770 of 3,850 at the top), and markers in rules that stock blocks also
   break are not judged. The flow's own deck, run over pieces of the GDS,
-  judged every window of the slice and the 2,860 windows of the top beside
-  its spine.
+  judged every window of the slice and 2,972 of the top's (all beside its
+  spine and 112 on it).
 - The kit has no LVS deck. The GDS's metal and vias are traced to the cells'
   pins, and no device is extracted.
 - The memories' timing views are typical only, and their power is the

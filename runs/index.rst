@@ -82,3 +82,8 @@ Records
 - ``17-release-1-1.rst``: release 1.1 at 1c894a8, after the top's final hold
   repair gave its clock inputs more margin for flat timing, by one
   ``make signoff`` in a fresh clone, with the release runs of both levels.
+- ``18-release-1-2.rst``: the release 1.2 build of b52f422 by one
+  ``make signoff`` in a fresh clone, with the slice grid's new bank vias and
+  the top's twelve asynchronous-clear flops on scan chains, both whole runs
+  SIGNOFF PASS, and the flow's deck in pieces over the slice and the top;
+  ``18-slice-drc-windows.csv`` lists the slice's windows and what judged them.

@@ -14,50 +14,51 @@ register port.
 The picture is the routed top level, with the slices as their abstracts
 (`make -f tools/pnr.mk picture-skoll_warp PICTURE_SOURCE=build/skoll_warp/final.def PICTURE_PNG=doc/images/skoll_warp_routed.png PICTURE_WIDTH=240`).
 
-**Status: release 1.1 (1c894a8), not signed off.** Every figure below
-comes from one build of that commit, made by `make signoff SIGNOFF_FLAGS=--record`
-as one command in a fresh clone with an empty build folder, and from the
-release runs on that build (`runs/17-release-1-1.rst`), unless the row names
-another run; release 1.0's figures stay in `runs/11-release.rst` and the first
-release 1.1 build's in `runs/16-release-1-1.rst`. The RTL is frozen at 618cb7f
-(Skoll-WARP specification, RTL freeze), apart from the later fixes named there.
-The slice's whole and release sign-off runs are SIGNOFF PASS. The top's whole
-run is SIGNOFF OPEN on one item alone, a fault of the sign-off command itself:
-its DRC does not draw the pins of the banks nested in the slice GDS, so 9,642
-markers of rule M4.W.3 lie on those pins, and `make check-nested-pins` stands
-in for it. The release runs (`signoff run --release`) on this build are
-SIGNOFF PASS for the slice and SIGNOFF FAIL for the top, on the same DRC row
-alone, since a release excuses no pending item.
-All 15 steps of the build pass, flat timing in all eight contexts among them.
-What stays open stands in `signoff/pending`.
+**Status: release 1.2 (b52f422), signed off in its whole runs; its release
+runs are not yet run.** Every figure below comes from one build of that
+commit, made by `make signoff SIGNOFF_FLAGS=--record` as one command in a
+fresh clone with an empty build folder (`runs/18-release-1-2.rst`), unless the
+row names another run; the figures of releases 1.0 and 1.1 stay in
+`runs/11-release.rst`, `runs/16-release-1-1.rst` and `runs/17-release-1-1.rst`.
+The RTL is frozen at 618cb7f (Skoll-WARP specification, RTL freeze), apart
+from the later fixes named there, the latest being the scan muxes of the
+twelve flops of the top that clear asynchronously, so that every flop of both
+levels is on a scan chain. Both levels' whole sign-off runs are SIGNOFF PASS.
+The top's DRC judges no marker: the slice grid's vias onto the banks' supply
+pins now give each cut a pad of the minimum height, legal without the banks'
+layout, and the M4.W.3 row has left `signoff/pending`. All 15 steps of the
+build pass, flat timing in all eight contexts among them. The release runs
+(`signoff run --release`) on this build did not fit in the session that made
+it and are the next step; until they pass, 1.2 is not released. What stays
+open stands in `signoff/pending`.
 
 ## Targets and results
 
-Every figure is from the release 1.1 build of 1c894a8 and its whole sign-off
+Every figure is from the release 1.2 build of b52f422 and its whole sign-off
 runs (slice and top, `runs/signoff.csv`), unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS (0.63 V, 100 C) | 909 ps | worst setup slack in sign-off: slice +22.7 ps, top +14.6 ps (extracted parasitics, propagated clocks, 5% derates, 30 ps uncertainty; the top with the slice's timing views) | whole sign-off runs |
-| hold at FF | no violation at FF | slice +13.6 ps, top +14.0 ps in sign-off | whole sign-off runs |
-| flat timing, eight contexts | every slice port group met in all eight contexts | every slice port group, the slices' own paths and the top's own paths met in all eight contexts (worst: the slices' own setup +17.4 ps, the top's own hold at FF +8.4 ps, a port group's setup +221.0 ps and hold +26.4 ps) | `make flat-timing` in the release build |
-| budget revision | exactly one, from flat port slack | done once from flat run 1 (9ea66b7); the Slice port budgets note gives the slack per port group in each context of release 1.1 | release 1.1 build |
-| modes | func and shift, full scan, clock gating | both modes constrained; slice 8 chains of 1,613 to 1,934 flops, top 4 `clk` chains of 1,824 to 1,988 and one `reg_clk` chain of 79; shift through all 69 chains simulated on the routed netlists | `make scan-shift` in the release build |
+| clock at SS (0.63 V, 100 C) | 909 ps | worst setup slack in sign-off: slice +22.7 ps, top +8.3 ps (extracted parasitics, propagated clocks, 5% derates, 30 ps uncertainty; the top with the slice's timing views) | whole sign-off runs |
+| hold at FF | no violation at FF | slice +13.6 ps, top +13.8 ps in sign-off | whole sign-off runs |
+| flat timing, eight contexts | every slice port group met in all eight contexts | every slice port group, the slices' own paths and the top's own paths met in all eight contexts (worst: the slices' own setup +17.4 ps, the top's own hold at FF +7.6 ps, a port group's setup +255.8 ps and hold +27.3 ps) | `make flat-timing` in the release build |
+| budget revision | exactly one, from flat port slack | done once from flat run 1 (9ea66b7); the Slice port budgets note gives the slack per port group in each context of release 1.2 | release 1.2 build |
+| modes | func and shift, full scan, clock gating | both modes constrained; every flop of both levels on a chain, the twelve that clear asynchronously behind scan muxes; slice 8 chains of 1,613 to 1,934 flops, top 4 `clk` chains of 1,833 to 1,916 and one `reg_clk` chain of 81; shift through all 69 chains simulated on the routed netlists with both resets asserted | `make scan-shift` in the release build |
 | starting utilization | 53% in each slice | 52.7% of the frozen outline (132.894 x 264.870 um) under cells, taps and banks; 59.3% after routing | `make check-layout`, slice sign-off |
 | slice outline | aspect 1.5 to 2, long edge on the spine, pins on that edge | aspect 1.99, all 510 signal pins on the east edge on M4 and M6 | `make check-layout` |
 | channels between slices | at most 12 um | 12.0 um, as placed by the floorplan | `make check-layout` |
 | M6 reservation | a third of the tracks over each slice | six bands of 14.6 um, 33% of the slice height, free of slice and top metal | `make check-layout` |
-| SLVT share | at most 28% of cells | slice 13.5%, top 17.9% (routed layouts) | `make check-layout` |
-| static IR drop | 2.5% per rail (0.8% slice, 1.7% top) | slice 0.56% on each rail; top 1.01% VDD, 1.40% VSS | whole sign-off runs |
+| SLVT share | at most 28% of cells | slice 13.5%, top 21.6% (routed layouts) | `make check-layout` |
+| static IR drop | 2.5% per rail (0.8% slice, 1.7% top) | slice 0.56% on each rail; top 1.06% VDD, 1.44% VSS | whole sign-off runs |
 | sustained rate | at least 1.9 pixels a cycle over one band of both eyes | 1.9009 (1.9151 with a 200-cycle fabric), on a frame enabled after the post-reset drain | sign-off bench |
 | fill latency | at most 9 cycles | 8, every slice, beats in all four slot phases | `make latency` |
 | output latency | at most 6 cycles | 5, every slice | `make latency` |
-| cells | about 206,000 in all | 342,433 synthesized over all levels (a slice of 40,503 and a top of 18,500) | whole sign-off runs |
-| mutants | 26 of 30, 14 of 20 in control logic | slice 26 of 30 and 19 of 20 by the top-level bench alone (27 of 30 and 19 of 20 with the slice bench); top 29 of 30 and 20 of 20 | whole sign-off runs |
-| bench time | 40 s aim for all runs of a level | slice 37.4 s; top 42.5 s, over the aim, with the frame-end run and other sign-off sessions on the same cores; release runs: slice 37.2 s, top 39.9 s | whole and release sign-off runs |
-| DRC windows of the slice | 90% judged at least once | 56.1% by sign-off over its whole run and seven seeds; 75.7% with the flow's deck over the bank areas; no marker beyond a stock block's | `runs/15-slice-drc-windows.rst` |
-| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top SIGNOFF OPEN (the DRC tool row only) | whole sign-off runs |
-| release bars | `signoff run --release` passes | slice SIGNOFF PASS (mutants 26 of 30 and 19 of 20, coverage 99.4% and 99.0%, by the top-level bench alone); top SIGNOFF FAIL on the DRC tool row alone, 30 other checks passed | release runs, `runs/17-release-1-1.rst` |
+| cells | about 206,000 in all | 342,503 synthesized over all levels (a slice of 40,503 and a top of 18,479) | whole sign-off runs |
+| mutants | 26 of 30, 14 of 20 in control logic | slice 26 of 30 and 19 of 20 by the top-level bench alone (27 of 30 and 19 of 20 with the slice bench); top 27 of 30 and 20 of 20 | whole sign-off runs |
+| bench time | 40 s aim for all runs of a level | slice 38.7 s, top 34.1 s, with the frame-end run and other runs on the same cores | whole sign-off runs |
+| DRC windows | the slice's: 90% judged at least once | slice 378 of 378 (100%) by the flow's deck in pieces and sign-off together, 76 (20.1%) by sign-off alone; top 2,972 of 3,850 (77.2%) by the flow's deck (every window beside the spine and 112 on it), 770 by sign-off's whole run, their union not counted; no marker beyond a stock block's | `runs/18-release-1-2.rst`, `runs/18-slice-drc-windows.csv` |
+| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks) | whole sign-off runs |
+| release bars | `signoff run --release` passes | not run on release 1.2 yet; release 1.1's: slice SIGNOFF PASS, top SIGNOFF FAIL on the DRC row that 1.2 mends | `runs/17-release-1-1.rst` |
 
 The cell count is far above the plan's estimate: registers are most of it
 (14,469 in each slice and 7,621 in the top), see `runs/01-first-synthesis.rst`.
@@ -73,31 +74,32 @@ monitors; constraints by mode; both levels synthesized, placed, given clock
 trees, routed and written to GDS; flat timing in all eight contexts and the
 one budget revision; scan shift and four-state reset simulations on the
 routed netlists; the frame-end test; CI with coverage; the hand-off views and
-the integration notes; the slice's whole and release sign-off runs (SIGNOFF
-PASS); a build
-that repeats exactly in two clean folders; the review of the architecture
-changes since the plan review (Skoll-WARP plan review, A1 to A5); a directed
-run that loads every vertex that it reads; a check of common path pessimism
-removal in every session that repairs or reports timing; flat timing of the
-release 1.1 build, after the top's final hold repair gave its `clk` inputs
-more margin.
+the integration notes; both levels' whole sign-off runs (SIGNOFF PASS) in the
+release 1.2 build; a build that repeats exactly in two clean folders; the
+review of the architecture changes since the plan review (Skoll-WARP plan
+review, A1 to A5); a directed run that loads every vertex that it reads; a
+check of common path pessimism removal in every session that repairs or
+reports timing; bank vias whose M4 pads are legal without the banks' layout,
+so that the top's DRC passes; every flop of both levels on a scan chain; the
+flow's DRC deck over every window of the slice.
 
-Open, in `signoff/pending` with their reasons and figures: the top's DRC on
-the banks nested in the slice GDS, a fault of the sign-off command that
-`make check-nested-pins` stands in for (all its M4.W.3 markers lie on those
-pins, and the check fails on markers moved off them), which also fails the
-top's release run; one mutant that survives at the top, which passes its
-bars, and shows first at band 12; the share of the slice's windows that DRC
-has judged (56.1% by sign-off over its whole run and seven further seeds,
-75.7% with the flow's deck over the bank areas, against the 90% asked for;
-`runs/15-slice-drc-windows.rst`).
+Open: the release runs (`signoff run --release`) of release 1.2, not yet run.
+In `signoff/pending` with its reasons and figures: three mutants that survive
+at the top, which passes its bars: the band-12 credit read of run 12, and two
+in the new reset logic that no port can show (one moves the internal reset's
+assertion one edge later, the other sits where `test_mode` already holds the
+clear).
 
-Known weaknesses: twelve flops at the top (the reset synchronizers and
-four port flops) clear asynchronously and are on no scan chain; equivalence
-and the rtl check compare with `scan_en` at 0 only, and 448 of the slice's
-44,669 compare points rest on random simulation; sign-off's DRC judges a fifth
-of a die's windows a run, and the top keeps the 770 of its 3,850 windows that
-its whole runs draw, with no further seeds; the memories' timing views are
+Known weaknesses: equivalence and the rtl check compare with `scan_en` at 0
+only, and 448 of the slice's 44,669 compare points rest on random simulation;
+sign-off's DRC judges a fifth of a die's windows a run, and at the top the
+flow's deck has judged the 2,860 windows beside the spine but only 112 of
+the 990 on it, whose pieces hold cells and take many core-hours, and the window count
+cannot place the top's sign-off windows, so the union there is not counted;
+over the banks the flow's deck still finds 67 markers of two stock rules,
+M5.S.5 and V5.M6.AUX.2, which sign-off excuses and which were not taken up;
+the top's setup margin fell to +8.3 ps with the scan muxes on the fabric
+ports' paths (+14.6 ps in release 1.1); the memories' timing views are
 typical only and their power is the specification's estimate; the top-level
 bench cannot reach band 12 (vertex credits, cell-row change) within its time
 budget, which only the frame-end run (about an hour, outside CI) does; the
@@ -113,8 +115,8 @@ the constraints count the `clk` input budgets from a slice register 12.8 ps
 earlier than the top alone does, so the top's final hold repair gives those
 inputs 10 ps more margin, which took the top's setup from +22.1 ps to +14.6 ps
 (`runs/17-release-1-1.rst`); the bench time is a sum of run times on shared
-cores, and the top's read 42.5 s in the whole run of this build, over the 40 s
-aim, and 39.9 s in its release run.
+cores, and varies with the load (the top's read 42.5 s in release 1.1's build
+and 34.1 s in this one).
 
 ## Hand-off
 
@@ -148,7 +150,7 @@ make handoff    # every view of both levels, about 2 minutes
 | `flow/` | flow settings and floorplan, power grid, pin, scan and view scripts |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `tests/` | project checks: model tests, latency monitors, other sizes, floorplan check, DRC window share and bank areas, CI driver |
+| `tests/` | project checks: model tests, latency monitors, other sizes, floorplan check, scan shift, four-state reset, DRC window share and the flow's deck in pieces, CI driver |
 | `views/` | the LEF and Liberty views of both levels, generated by `make handoff` and copied by `make views` |
 | `runs/` | run table and run records |
 
@@ -162,7 +164,7 @@ Debian package `rumur`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, sign-off bench of both levels with coverage, and mutants at the top, slice synthesis and placement, floorplan check, equivalence of the placed slice, slice scan shift, four-state reset of the RTL, top synthesis, early sign-off of both levels |
-| `make signoff` | every level rebuilt from the sources to GDS, the hand-off views, `signoff run` on the slice and then the top (`SIGNOFF_FLAGS=--record` records their figures), and the project's own checks on the routed layouts (floorplan and scan targets, the bank pins under the top's M4.W.3 markers, scan shift, four-state reset, flat timing, latency monitors, two frames without a reset) |
+| `make signoff` | every level rebuilt from the sources to GDS, the hand-off views, `signoff run` on the slice and then the top (`SIGNOFF_FLAGS=--record` records their figures), and the project's own checks on the routed layouts (floorplan and scan targets, no M4.W.3 marker of the top's DRC on the banks' pins, scan shift, four-state reset, flat timing, latency monitors, two frames without a reset) |
 | `make synth` | synthesis of both levels into `build/LEVEL/synth/` |
 | `make layout-warp_slice layout-skoll_warp` | each level from its netlist to GDS; the slice's LEF and timing views come from its routed layout, and the top reads them |
 | `make flat-timing` | flat timing of the top with all eight slices, at SS and FF in func and shift |
@@ -173,7 +175,9 @@ Debian package `rumur`.
 | `make sizes` | bench workload and fabric runs at 32 and 128 tile entries |
 | `make model` | Murphi models of the tile protocol and the directory pipeline |
 | `make drc-seeds-warp_slice DRC_SEEDS="1 2 3"` | the slice's sign-off DRC with further seeds side by side, and the share of the slice's windows judged over them and the whole run |
-| `make drc-banks-warp_slice` | the flow's own DRC deck over the slice's bank areas, which sign-off's draw almost never reaches, and the share of windows with them |
+| `make drc-banks-warp_slice drc-rest-warp_slice drc-windows-warp_slice` | the flow's own DRC deck over pieces of the slice GDS side by side (the bank areas, which sign-off's draw almost never reaches, and blocks of windows over the rest), and the share of the slice's windows judged by them and sign-off together |
+| `make drc-sides-skoll_warp drc-spine-skoll_warp drc-windows-skoll_warp` | the same over the top's own layout, with the slices' layout left out: beside the spine over the slices and channels, and on the spine (`DECK_FIRST`, `DECK_COUNT` run a share of its pieces) |
+| `make netsim-spoiled` | the scan shift and the four-state reset on copies with a known fault, which must fail on that fault alone |
 
 `.ci/run` installs the one Python package the checks add (pytest) and calls
 `make ci`.
