@@ -341,8 +341,9 @@ the top's DRC with no marker judged. The slice grid's vias onto the banks'
 M4 supply pins give each cut a pad of the minimum height, which is legal
 where the banks' pins are not drawn, so a parent that places the slice GDS
 without the banks' layout reads no M4.W.3 marker there. ``make
-check-nested-pins`` fails on any such marker on a bank pin. The release runs
-(``signoff run --release``) of release 1.2 have not been run yet. One project
+check-nested-pins`` fails on any such marker on a bank pin. The slice's release
+run (``signoff run --release``) of release 1.2 passes; the top's has not been
+run yet. One project
 item stays open in ``signoff/pending``, the three mutants that survive at the
 top, which passes its bars. It does not change the hand-off files.
 

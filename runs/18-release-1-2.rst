@@ -260,13 +260,24 @@ that sign-off's runs list as broken by stock blocks.
   their small shapes), so the union with sign-off's 770 windows is not
   counted; it lies between 77.2% and 97.2%.
 
+Release runs
+------------
+
+The slice's release run (``signoff run signoff/warp_slice.toml --release``)
+followed on the same build folder, 19:48 to 20:25, and is SIGNOFF PASS with 30
+checks passed and the record check 16 of 16. By the top-level bench alone,
+as a release binds, its mutants are 26 of 30 and 19 of 20 and its coverage
+99.4% of lines and 99.0% of branches; the bench took 36.7 s. The top's
+release run, with its 95 minutes of DRC, did not fit in the session.
+
 Not run or not met
 ------------------
 
-- The release runs (``signoff run --release``) of both levels on this build:
-  they did not fit in the session and are the next step.
+- The top's release run (``signoff run signoff/skoll_warp.toml --release``) on
+  this build, the next step.
 - The flow's deck on the top's spine, but for its first seven pieces (112 of
-  its 990 windows).
+  its 990 windows). Two further batches of seven were stopped at the end of
+  the session with nine pieces done, which are not counted.
 - The union of the top's windows with sign-off's.
 - The 67 markers of M5.S.5 and V5.M6.AUX.2 over the slice's bank outlines,
   stock rules, as in run 15.

@@ -14,8 +14,8 @@ register port.
 The picture is the routed top level, with the slices as their abstracts
 (`make -f tools/pnr.mk picture-skoll_warp PICTURE_SOURCE=build/skoll_warp/final.def PICTURE_PNG=doc/images/skoll_warp_routed.png PICTURE_WIDTH=240`).
 
-**Status: release 1.2 (b52f422), signed off in its whole runs; its release
-runs are not yet run.** Every figure below comes from one build of that
+**Status: release 1.2 (b52f422), signed off in its whole runs; the top's
+release run is not yet run.** Every figure below comes from one build of that
 commit, made by `make signoff SIGNOFF_FLAGS=--record` as one command in a
 fresh clone with an empty build folder (`runs/18-release-1-2.rst`), unless the
 row names another run; the figures of releases 1.0 and 1.1 stay in
@@ -27,9 +27,10 @@ levels is on a scan chain. Both levels' whole sign-off runs are SIGNOFF PASS.
 The top's DRC judges no marker: the slice grid's vias onto the banks' supply
 pins now give each cut a pad of the minimum height, legal without the banks'
 layout, and the M4.W.3 row has left `signoff/pending`. All 15 steps of the
-build pass, flat timing in all eight contexts among them. The release runs
-(`signoff run --release`) on this build did not fit in the session that made
-it and are the next step; until they pass, 1.2 is not released. What stays
+build pass, flat timing in all eight contexts among them. The slice's release
+run (`signoff run --release`) on this build is SIGNOFF PASS; the top's did not
+fit in the session that made the build and is the next step, and until it
+passes, 1.2 is not released. What stays
 open stands in `signoff/pending`.
 
 ## Targets and results
@@ -58,7 +59,7 @@ runs (slice and top, `runs/signoff.csv`), unless the row names another run.
 | bench time | 40 s aim for all runs of a level | slice 38.7 s, top 34.1 s, with the frame-end run and other runs on the same cores | whole sign-off runs |
 | DRC windows | the slice's: 90% judged at least once | slice 378 of 378 (100%) by the flow's deck in pieces and sign-off together, 76 (20.1%) by sign-off alone; top 2,972 of 3,850 (77.2%) by the flow's deck (every window beside the spine and 112 on it), 770 by sign-off's whole run, their union not counted; no marker beyond a stock block's | `runs/18-release-1-2.rst`, `runs/18-slice-drc-windows.csv` |
 | sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks) | whole sign-off runs |
-| release bars | `signoff run --release` passes | not run on release 1.2 yet; release 1.1's: slice SIGNOFF PASS, top SIGNOFF FAIL on the DRC row that 1.2 mends | `runs/17-release-1-1.rst` |
+| release bars | `signoff run --release` passes | slice SIGNOFF PASS, 30 checks (mutants 26 of 30 and 19 of 20, coverage 99.4% and 99.0%, by the top-level bench alone); top not run on release 1.2 yet (release 1.1's failed on the DRC row that 1.2 mends) | release run, `runs/18-release-1-2.rst` |
 
 The cell count is far above the plan's estimate: registers are most of it
 (14,469 in each slice and 7,621 in the top), see `runs/01-first-synthesis.rst`.
@@ -83,7 +84,8 @@ reports timing; bank vias whose M4 pads are legal without the banks' layout,
 so that the top's DRC passes; every flop of both levels on a scan chain; the
 flow's DRC deck over every window of the slice.
 
-Open: the release runs (`signoff run --release`) of release 1.2, not yet run.
+Open: the top's release run (`signoff run --release`) of release 1.2, not yet
+run.
 In `signoff/pending` with its reasons and figures: three mutants that survive
 at the top, which passes its bars: the band-12 credit read of run 12, and two
 in the new reset logic that no port can show (one moves the internal reset's
