@@ -59,12 +59,15 @@ bits           ``fab_req_data``
 The fabric answers each request with the tile's beats, in request order, on
 ``fab_rsp``. Beat k of a tile is the 32 bytes at ``address + 32 k``. Each half of
 a beat is a bank word, four pixels in bits 119:0 and zero in bits 127:120. The
-spine never has more than 256 beats outstanding. ``fab_rsp_ready`` is 1 except
-in reset. The fabric must return every beat within 768 cycles of accepting its
-request, not counting cycles in which ``fab_rsp_ready`` is 0.
+spine never has more than 256 beats outstanding. Once ``fab_req_valid`` is 1,
+it and ``fab_req_data`` hold until ``fab_req_ready`` takes the request.
+``fab_rsp_ready`` is 1 except in reset, and rises within 5 ``clk`` cycles of the
+``rst_n`` release. The fabric must return every beat within 768 cycles of
+accepting its request, not counting cycles in which ``fab_rsp_ready`` is 0.
 
-For 1,024 cycles after each release of ``rst_n`` the spine keeps
-``fab_req_valid`` at 0 and accepts and discards every response beat.
+After each release of ``rst_n`` the spine keeps ``fab_req_valid`` at 0 and
+accepts and discards every response beat until the drain ends. The drain ends,
+and ``STATUS.DRAIN`` falls, 1,024 to 1,030 ``clk`` cycles after the release.
 
 Output streams
 ~~~~~~~~~~~~~~
@@ -80,17 +83,19 @@ Register port
 ~~~~~~~~~~~~~
 
 A 4-phase handshake on ``reg_clk``. The requester sets ``csr_addr``,
-``csr_write`` and ``csr_wdata``, then raises ``csr_req`` and holds all four
-stable. The block raises ``csr_ack`` when the access is done, with
-``csr_rdata`` valid for a read. The requester then lowers ``csr_req``, and the
-block lowers ``csr_ack``. A new request may start once ``csr_ack`` is 0. The
-port is registered on ``reg_clk`` before it crosses, and an access takes about
-8 ``reg_clk`` cycles at 100 MHz.
+``csr_write`` and ``csr_wdata`` no later than the ``reg_clk`` edge at which it
+raises ``csr_req``, and holds all four stable. The block raises ``csr_ack`` when
+the access is done, with ``csr_rdata`` valid for a read. The requester then
+lowers ``csr_req``, and the block lowers ``csr_ack``. A new request may start
+once ``csr_ack`` is 0. The port is registered on ``reg_clk`` before it crosses.
+``csr_ack`` rises within 7 ``reg_clk`` cycles of ``csr_req`` rising, and falls
+within 7 cycles of its fall.
 
 Registers
 ---------
 
-Unmapped addresses read 0 and ignore writes. Reset values are 0 unless given.
+Unmapped addresses, and bits outside the listed fields, read 0 and ignore
+writes. Reset values are 0 unless given.
 
 ========  ===========  ======  ==================================================
 address   name         access  fields
@@ -116,9 +121,9 @@ address   name         access  fields
                                vertex at MESH_ADDR and adds 1 to MESH_ADDR
 ========  ===========  ======  ==================================================
 
-The mesh is write-only through the window. MESH_DATA0 to 3 read back what was
-written to them. A write to MESH_DATA3 while BUSY is 1 stores nothing, leaves
-MESH_ADDR as it is and sets MESH_ERR.
+The mesh is write-only through the window. MESH_DATA0 to 3 read back their
+fields as written. A write to MESH_DATA3 while BUSY is 1 updates MESH_DATA3 but
+stores no vertex, leaves MESH_ADDR as it is and sets MESH_ERR.
 
 Frame start latches BASE_L and BASE_R for the frame. A base written in the
 cycle of frame start is used from the next frame.
@@ -238,6 +243,7 @@ error
 ``rst_n`` during a register handshake              the access is done after release on the reset
                                                    register state, and acknowledged once
 ``reg_rst_n`` during a register handshake          ``csr_ack`` falls; the ``clk`` side finishes its
-                                                   half when ``csr_req`` is low; a write that was
-                                                   already done stays done
+                                                   half; a write that was already done stays done;
+                                                   ``csr_req`` must be 0 while ``reg_rst_n`` is
+                                                   asserted
 =================================================  ===================================================

@@ -187,7 +187,8 @@ Prefetch and the tile directory
 
 The interpolator has two passes. The corner pass computes, for each coming
 block, the source coordinates of the block's four corner pixels in each
-channel. The box of a block is the union over channels of::
+channel. The box of a block is the smallest rectangle that holds, for each
+channel::
 
     x from clamp(((min sx - 4) >>> 6) - 1, 0, W - 4) to clamp(((max sx + 4) >>> 6) - 1, 0, W - 4) + 3
     y from clamp(((min sy - 4) >>> 6) - 1, 0, H - 4) to clamp(((max sy + 4) >>> 6) - 1, 0, H - 4) + 3
@@ -238,8 +239,10 @@ The box of a block must span at most E / 8 tile columns and at most 8 tile rows,
 so that no two of its tiles share an entry. A larger box could never be fetched
 (its blocked miss would wait on its own reference). The corner pass detects such
 a block, fetches nothing for it, and outputs the whole block as black (0) with
-the span error flag. The spine sets ``STATUS.SPAN_ERR``. Identity and lens meshes
-with a local scale up to 4 stay far inside the limit.
+the span error flag. The spine sets ``STATUS.SPAN_ERR`` as the block passes its
+eye's collector, before the block's last pixel leaves the port. Identity and
+lens meshes with a local scale up to 4, and channels within 12 source pixels of
+each other, stay inside the limit.
 
 Pixel pass and output
 ---------------------
@@ -320,9 +323,10 @@ eyes (46,080 pixels), counted from frame start to the last pixel of the band,
 for a frame that starts after the post-reset drain (see Fabric read channel).
 Full rate is 23,040 cycles, so the target leaves 1,210 cycles for the start of
 the frame. A frame that software enables during the drain starts at once, but
-its tile requests wait until the drain ends, up to 1,024 cycles, so its first
-band is slower. Software that needs the rate from the first frame after a reset
-waits until ``STATUS.DRAIN`` is 0 before it sets ``CTRL.ENABLE``.
+its tile requests wait until the drain ends, 1,024 to 1,030 cycles after the
+release, so its first band is slower. Software that needs the rate from the
+first frame after a reset waits until ``STATUS.DRAIN`` is 0 before it sets
+``CTRL.ENABLE``.
 
 Frames
 ------
@@ -414,10 +418,10 @@ counting cycles in which ``fab_rsp_ready`` is 0, since a reset can be longer
 than the bound. The tag FIFO pops in the cycle that takes a tile's last beat, so
 at 128 entries, where 32 tiles of 8 beats use both the credits and the FIFO
 exactly, credits alone keep the FIFO within its depth. After
-each release of ``rst_n`` the spine keeps ``fab_req_valid`` low for 1,024 cycles
-and accepts and discards every beat that arrives (``STATUS.DRAIN``). Reads that
-were in flight before the reset therefore never meet a new request. Tile
-requests wait during the drain.
+each release of ``rst_n`` the spine keeps ``fab_req_valid`` low and accepts and
+discards every beat that arrives until the drain (``STATUS.DRAIN``) ends, 1,024
+to 1,030 cycles after the release. Reads that were in flight before the reset
+therefore never meet a new request. Tile requests wait during the drain.
 
 Clocks
 ------
@@ -430,7 +434,8 @@ clock             func       shift             domain
                                                register block
 ================  =========  ================  ==========================
 
-``clk`` and ``reg_clk`` are asynchronous. Every crossing is the register port's
+``reg_clk`` may stop only while no access is under way. ``clk`` and
+``reg_clk`` are asynchronous. Every crossing is the register port's
 request and acknowledge handshake, with a 2-flop synchronizer each way and the
 data held stable while it is sampled. The crossings are bounded by one ``clk``
 period (909 ps) of maximum delay.
@@ -491,7 +496,8 @@ register state; the requester sees one acknowledge.
 
 ``reg_rst_n`` alone resets the register port side of the register block:
 ``csr_ack`` falls and ``csr_rdata`` clears. The ``clk`` side ends its half of a
-handshake in progress when it sees ``csr_req`` low. Register contents are kept.
+handshake in progress, and register contents are kept. The mesh memories keep
+their contents through either reset.
 
 ==============  ==============  =============================================
 reset           minimum         derivation
