@@ -73,7 +73,8 @@
       "+test=resets +verilator+rand+reset+2 +seed=5",
       "+test=traffic_resets +reg_period_ns=1.25 +seed=6",
       "+test=directed +reg_period_ns=1.25 +seed=7",
-      "+test=test_reset +reg_period_ns=1.25 +seed=8"
+      "+test=test_reset +reg_period_ns=1.25 +seed=8",
+      "+test=register_resets +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

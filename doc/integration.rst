@@ -181,7 +181,7 @@ Resets
 
 Both resets are active low, asserted asynchronously and released
 synchronously inside the block. ``test_mode`` bypasses the synchronizers, and
-holds the asynchronous clears of their flops and of the four port flops
+holds the asynchronous clears of their flops and of the five port flops
 inactive, so that every flop of the block shifts on its scan chain whatever
 the resets do.
 
@@ -197,10 +197,11 @@ reset            minimum low        clears
 ===============  =================  ================================================
 
 During ``rst_n`` the block holds ``fab_rsp_ready``, ``fab_req_valid``,
-``pix_l_valid``, ``pix_r_valid`` and ``csr_ack`` low. For 1,024 ``clk`` cycles
-after each release of ``rst_n`` it keeps ``fab_req_valid`` at 0 and accepts and
-discards every response beat (``STATUS.DRAIN`` is 1), so a read that was in
-flight before the reset never meets a new request. The fabric must still return
+``pix_l_valid``, ``pix_r_valid`` and ``csr_ack`` low. After each release of
+``rst_n`` it keeps ``fab_req_valid`` at 0 and accepts and discards every
+response beat until the drain ends, 1,024 to 1,030 ``clk`` cycles after the
+release (``STATUS.DRAIN`` is 1 until then), so a read that was in flight before
+the reset never meets a new request. The fabric must still return
 every beat within 768 cycles of accepting its request, not counting cycles in
 which ``fab_rsp_ready`` is 0. The constraints bound each reset to one ``clk``
 period (909 ps) from its pin to the registers and do not time it for hold.
@@ -208,8 +209,13 @@ period (909 ps) from its pin to the registers and do not time it for hold.
 Programming
 -----------
 
-Registers are reached through the 4-phase handshake on ``reg_clk``, about 8
-``reg_clk`` cycles an access. After reset, software programs a frame in this
+Registers are reached through the 4-phase handshake on ``reg_clk``
+(Skoll-WARP interface specification, Register port). An access counts as
+acknowledged from the edge at which ``csr_ack`` rises, and ``rst_n`` clears
+``csr_ack`` at once, so a requester that takes ``csr_ack`` only at the next
+edge can miss an acknowledge that ``rst_n`` cuts within that cycle and wait
+for it for ever. Such a requester should not start register accesses while
+``rst_n`` may be asserted. After reset, software programs a frame in this
 order:
 
 1. ``BASE_L_LO``, ``BASE_L_HI``, ``BASE_R_LO`` and ``BASE_R_HI``, the two

@@ -490,9 +490,13 @@ uses a synchronous reset, because ASAP7 scan flops have no asynchronous reset.
 outstanding fabric read and starts the drain. It holds ``fab_rsp_ready``,
 ``fab_req_valid``, ``pix_l_valid``, ``pix_r_valid`` and ``csr_ack`` low until
 the logic behind them is out of reset. Registers return to their reset values
-(``CTRL.ENABLE`` is 0), so no frame runs until software enables one again. A
-register access caught by the reset is completed after release on the reset
-register state; the requester sees one acknowledge.
+(``CTRL.ENABLE`` is 0), so no frame runs until software enables one again.
+
+An access whose ``csr_ack`` has not risen when ``rst_n`` is asserted is done
+after release on the reset register state and acknowledged once. One that is
+already acknowledged is complete, also where the reset clears ``csr_ack`` in the
+cycle in which it rose. It is neither done nor acknowledged again, and
+``csr_ack`` is 0 from the assertion.
 
 ``reg_rst_n`` alone resets the register port side of the register block:
 ``csr_ack`` falls and ``csr_rdata`` clears. The ``clk`` side ends its half of a
@@ -505,8 +509,9 @@ reset           minimum         derivation
 ``rst_n``       48 ``clk``      2 synchronizer stages, 3 stages of the slice
                 cycles          reset pipe and the slice's own input register,
                                 and 3 ``reg_clk`` cycles (33 ``clk`` cycles) for
-                                the acknowledge synchronizer to see the
-                                ``clk`` side in reset
+                                an acknowledge given before the reset to leave
+                                the acknowledge synchronizer before the clear
+                                of ``csr_ack`` is released
 ``reg_rst_n``   4 ``reg_clk``   2 synchronizer stages and the acknowledge
                 cycles          synchronizer's 2 stages
 ==============  ==============  =============================================
@@ -522,10 +527,10 @@ shift     1            1              both 10 ns
 ========  ===========  =============  ===========================
 
 Every register of both levels is on a scan chain. ASAP7 has no scan flop with
-an asynchronous clear, so the twelve flops at the top that clear
-asynchronously (the two stages of each of the four reset synchronizers and the
-port flops of ``fab_req_valid``, ``fab_rsp_ready``, ``pix_l_valid`` and
-``pix_r_valid``) each take a scan mux ahead of the data input, and
+an asynchronous clear, so the fifteen flops at the top that clear
+asynchronously (the two stages of each of the five reset synchronizers and the
+port flops of ``fab_req_valid``, ``fab_rsp_ready``, ``pix_l_valid``,
+``pix_r_valid`` and ``csr_ack``) each take a scan mux ahead of the data input, and
 ``test_mode`` holds their clears inactive in shift and capture. In test mode
 the synchronizers still pass the port reset straight through to the logic
 that they reset. A chain holds one clock domain and at most 2,000 flops, and
@@ -713,6 +718,12 @@ The kit cells that it instantiates (a buffer ahead of each mux's scan input,
 the clear gate beside each flop and the synchronizers' bypass mux) are kept
 by synthesis, which otherwise shared them across the spine or gave the mux a
 consensus term of the raw reset. The slice RTL is unchanged.
+
+The register port's handshake was changed after that to meet the rule of
+Resets around ``rst_n``. The port registers load only as an access starts,
+the request to the ``clk`` side stays high until ``csr_ack`` rises, and
+``csr_ack`` comes from a flop that either reset clears at once, through a
+fifth reset synchronizer on ``reg_clk``. The slice RTL is unchanged.
 
 The slice outline was derived from the netlist at the freeze (40,215 cells).
 Synthesis reads the slice port budgets, and after the one budget revision

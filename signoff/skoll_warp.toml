@@ -76,7 +76,7 @@ reason = "request and acknowledge of the register port handshake, each through a
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.port_write", "u_csr.port_addr", "u_csr.port_wdata", "u_csr.read_data"]
-reason = "held stable by the handshake while the other side samples them, under the synchronized request or acknowledge"
+reason = "the port registers load only as an access starts, after the synchronized acknowledge of the last one has fallen, and hold until the next start, which waits until csr_ack of this one has been seen; the clk side loads them only under the synchronized request, and a clk side reset keeps the request high until the access is done again; read_data changes only as the clk side does an access, and the port side takes it only on that access's synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"

@@ -191,11 +191,13 @@ module skoll_warp_tb;
   end
 
   // REGISTER PORT MONITOR
-  // The driver opens a transfer before it raises csr_req and closes it once it has seen csr_ack fall.
+  // The driver opens a transfer before it raises csr_req and closes it once it has seen csr_ack fall. The
+  // register reset test drives csr_req without transfers, so its own monitor takes over the acknowledges.
   bit transfer_open = 1'b0;
   int transfer_acks = 0;
   int transfer_cycles = 0;
   bit monitor_ack = 1'b0;
+  bit port_watch = 1'b0;
 
   always @(negedge reg_clk) begin
     if (!reg_rst_n) begin
@@ -204,7 +206,7 @@ module skoll_warp_tb;
         fail($sformatf("reg_rst_n low for %0d cycles: csr_ack %b csr_rdata %h", reg_reset_low_cycles, csr_ack, csr_rdata));
     end else begin
       reg_reset_low_cycles = 0;
-      if (csr_ack && !monitor_ack) begin
+      if (csr_ack && !monitor_ack && !port_watch) begin
         if (!transfer_open)
           fail("csr_ack rose with no request");
         transfer_acks++;
@@ -219,6 +221,17 @@ module skoll_warp_tb;
   // An aligned access starts at once, at the falling edge at which reg_rst_n was released. So does an access that
   // follows the last one in the same time step, since it stands at the falling edge that saw csr_ack fall.
   real driver_end_time = -1.0;
+  bit driver_acked = 1'b0;
+  real driver_ack_time = 0.0;
+
+  // The acknowledge is taken from the rise of csr_ack rather than from the level at the next falling edge,
+  // because rst_n can clear csr_ack within the cycle in which it rose.
+  always @(posedge csr_ack) begin
+    if (transfer_open && !driver_acked) begin
+      driver_acked = 1'b1;
+      driver_ack_time = $realtime;
+    end
+  end
 
   task automatic csr_access(input bit write, input logic [11:0] address, input logic [31:0] wdata, input bit aligned,
                             output logic [31:0] rdata, output bit aborted, output real ack_time);
@@ -238,6 +251,7 @@ module skoll_warp_tb;
     transfer_open = 1'b1;
     transfer_acks = 0;
     transfer_cycles = 0;
+    driver_acked = 1'b0;
     csr_addr = address;
     csr_write = write;
     csr_wdata = wdata;
@@ -249,13 +263,13 @@ module skoll_warp_tb;
       transfer_cycles++;
       if (waited > ACK_PATIENCE)
         fail($sformatf("no csr_ack for %s of %h after %0d reg_clk cycles", write ? "write" : "read", address, waited));
-    end while (!csr_ack && reg_rst_n);
+    end while (!driver_acked && reg_rst_n);
     if (!reg_rst_n) begin
       aborted = 1'b1;
       return;
     end
     rdata = csr_rdata;
-    ack_time = $realtime - reg_period_ns / 2.0;
+    ack_time = driver_ack_time;
     csr_req = 1'b0;
     waited = 0;
     do begin
@@ -1424,6 +1438,596 @@ module skoll_warp_tb;
     $display("no frame and no tile request for %0d cycles after the second frame", QUIET_CYCLES);
   endtask
 
+  // TEST: REGISTER PORT AND RST_N
+  // rst_n alone meets register accesses at every point of the handshake, with reg_clk at 10 ns. An access counts
+  // as acknowledged from the rising edge of reg_clk at which csr_ack rises, even where rst_n clears csr_ack
+  // before the next falling edge. One acknowledged before rst_n falls is complete, so the reset clears what it
+  // wrote and it is not answered again. Any other access must be done once after the release, on the reset
+  // state, and answered once.
+  localparam int PORT_BOUND = 7;               // reg_clk cycles from a csr_req edge to the csr_ack edge
+  localparam int PORT_PATIENCE = 40;           // reg_clk cycles that a requester waits for csr_ack
+  localparam int PORT_LONGEST_RESET = 80;
+  localparam int SWEEP_FIRST_PS = 300;
+  localparam int SWEEP_STEP_PS = 900;
+  localparam int HOLD_LONGEST = 10;
+  localparam logic [31:0] BASE_MASK = 32'hFFFF_FFE0;
+  localparam logic [31:0] VERTEX_MASK = 32'h00FF_FFFF;
+  localparam int HOLD_FIXED = 0;               // csr_req held a fixed count of cycles after csr_ack
+  localparam int HOLD_WATCH = 1;               // as HOLD_FIXED, but the hold ends when csr_ack falls
+  localparam int HOLD_RELEASE = 2;             // csr_req held until the first falling edge after rst_n rises
+
+  string port_part = "";
+  string port_case = "";
+  string port_faults = "";
+  bit [5:0] port_noted = '0;
+
+  function automatic void port_fault(string what);
+    port_faults = port_faults == "" ? what : {port_faults, "; ", what};
+  endfunction
+
+  function automatic void port_note(int kind, string what);
+    if (!port_noted[kind])
+      port_fault($sformatf("%s at %0.3f ns", what, $realtime));
+    port_noted[kind] = 1'b1;
+  endfunction
+
+  // fail() ends the run at the end of the time step, so the test waits there rather than run on into the next case.
+  task automatic port_close();
+    if (port_faults != "") begin
+      fail($sformatf("%s: %s", port_case, port_faults));
+      #1ns;
+    end
+    port_noted = '0;
+  endtask
+
+  function automatic void port_abort(string what);
+    port_fault(what);
+    fail($sformatf("%s: %s", port_case, port_faults));
+  endfunction
+
+  // RULE MONITOR
+  // Each rise of csr_ack is taken at the instant it happens, since rst_n can clear csr_ack within the cycle in
+  // which it rose, before any later sampling edge. csr_req is taken at the rising edge of reg_clk, as the design
+  // registers it. The bounds count falling edges and apply only to edges two reg_clk cycles or more clear of rst_n.
+  logic port_req_seen = 1'b0;
+  logic port_req_last = 1'b0;
+  real reg_rise_time = 0.0;
+  longint port_edges = 0;
+  longint port_low_edge = -16;
+  longint rise_edge = 0;
+  longint fall_edge = 0;
+  bit rise_pending = 1'b0;
+  bit fall_pending = 1'b0;
+  int ack_rises = 0;
+  int rises_counted = 0;
+  int period_acks = 0;                         // rises of csr_ack since csr_req last rose
+  int rise_worst = 0;
+  int fall_worst = 0;
+  int bound_rises = 0;
+  int bound_falls = 0;
+
+  always @(posedge reg_clk) begin
+    port_req_seen = csr_req;
+    reg_rise_time = $realtime;
+  end
+
+  always @(posedge csr_req)
+    period_acks = 0;
+
+  // acknowledges
+  always @(posedge csr_ack) begin
+    if (port_watch) begin
+      ack_rises++;
+      if (!rst_n)
+        port_note(0, "csr_ack rose while rst_n is asserted");
+      if (!reg_clk || $realtime != reg_rise_time)
+        port_note(5, "csr_ack rose away from a rising edge of reg_clk");
+      if (!csr_req) begin
+        port_note(1, "csr_ack rose with csr_req low");
+      end else begin
+        period_acks++;
+        if (period_acks > 1)
+          port_note(2, $sformatf("csr_ack rose %0d times for one csr_req", period_acks));
+      end
+    end
+  end
+
+  // The clear follows rst_n through the design's reset logic within the same time step, so it is checked 1 ps on.
+  always @(negedge rst_n) begin
+    if (port_watch) begin
+      #1ps;
+      if (csr_ack !== 1'b0)
+        port_note(0, "csr_ack still 1 after rst_n fell");
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    if (port_watch) begin
+      port_edges++;
+      if (!rst_n)
+        port_low_edge = port_edges;
+      if (csr_ack && !rst_n)
+        port_note(0, "csr_ack 1 while rst_n is asserted");
+
+      // csr_req edges, driven at the falling edge before
+      if (port_req_seen && !port_req_last) begin
+        rise_edge = port_edges - 1;
+        rise_pending = 1'b1;
+      end
+      if (!port_req_seen && port_req_last) begin
+        fall_edge = port_edges - 1;
+        fall_pending = 1'b1;
+      end
+
+      // csr_ack edges
+      if (ack_rises != rises_counted) begin
+        if (rise_pending && port_low_edge < rise_edge - 2) begin
+          rise_worst = port_edges - rise_edge > rise_worst ? int'(port_edges - rise_edge) : rise_worst;
+          bound_rises++;
+        end
+        rise_pending = 1'b0;
+        rises_counted = ack_rises;
+      end
+      if (fall_pending && !csr_ack) begin
+        if (port_low_edge < fall_edge - 2) begin
+          fall_worst = port_edges - fall_edge > fall_worst ? int'(port_edges - fall_edge) : fall_worst;
+          bound_falls++;
+        end
+        fall_pending = 1'b0;
+      end
+
+      // bounds without a reset
+      if (rise_pending && port_low_edge < rise_edge - 2 && port_edges - rise_edge > PORT_BOUND) begin
+        port_note(3, $sformatf("no csr_ack %0d reg_clk cycles after csr_req rose", PORT_BOUND + 1));
+        rise_pending = 1'b0;
+      end
+      if (fall_pending && port_low_edge < fall_edge - 2 && port_edges - fall_edge > PORT_BOUND) begin
+        port_note(4, $sformatf("csr_ack still 1 %0d reg_clk cycles after csr_req fell", PORT_BOUND + 1));
+        fall_pending = 1'b0;
+      end
+
+      port_req_last = port_req_seen;
+    end
+  end
+
+  // REQUESTER
+  // A sequence is one or two accesses and an rst_n pulse timed from the first of them. The requester acts at
+  // falling edges of reg_clk and sets up the next access at the edge at which it lowers csr_req. It takes an
+  // access as acknowledged from the record of the rise of csr_ack, not from the level at its own edge.
+  int sequence_length = 1;
+  bit sequence_write [2] = '{default: 1'b0};
+  logic [11:0] sequence_address [2] = '{default: '0};
+  logic [31:0] sequence_wdata [2] = '{default: '0};
+  logic [31:0] sequence_rdata [2] = '{default: '0};
+  bit sequence_acked [2] = '{default: 1'b0};
+  bit sequence_caught [2] = '{default: 1'b0};  // not acknowledged when rst_n fell
+  bit sequence_cut [2] = '{default: 1'b0};     // csr_ack cleared by rst_n before the next falling edge
+  real sequence_raise_time [2] = '{default: 0.0};
+  real sequence_ack_time [2] = '{default: 0.0};
+  real sequence_end_time = 0.0;
+  int hold_style = HOLD_FIXED;
+  int hold_cycles = 0;
+  int raise_gap = 0;                            // falling edges from one access to the next, 0 to wait for csr_ack low
+  bit reset_armed = 1'b0;
+  bit reset_after_ack = 1'b0;
+  int reset_offset_ps = 0;
+  int reset_cycles = RESET_CYCLES;
+  bit reset_go = 1'b0;
+  bit reset_done = 1'b0;
+  real reset_rise_time = 0.0;
+  bit port_pending = 1'b0;
+  bit port_open = 1'b0;                         // csr_req high for an access of the sequence
+  int port_access = 0;
+
+  function automatic string register_name(logic [11:0] address);
+    case (address)
+      REG_ID: return "ID";
+      REG_CTRL: return "CTRL";
+      REG_STATUS: return "STATUS";
+      REG_BASE_L_LO: return "BASE_L_LO";
+      REG_BASE_R_LO: return "BASE_R_LO";
+      REG_MESH_ADDR: return "MESH_ADDR";
+      REG_MESH_DATA3: return "MESH_DATA3";
+      default: return $sformatf("register %h", address);
+    endcase
+  endfunction
+
+  function automatic string access_name(int index);
+    if (sequence_write[index])
+      return {"write of ", register_name(sequence_address[index])};
+    return {"read of ", register_name(sequence_address[index])};
+  endfunction
+
+  task automatic port_wait_ack(logic level, string after);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > PORT_PATIENCE)
+        port_abort($sformatf("csr_ack not %b %0d reg_clk cycles after %s", level, PORT_PATIENCE, after));
+    end while (csr_ack !== level);
+  endtask
+
+  // acknowledge record
+  always @(posedge csr_ack) begin
+    if (port_open && !sequence_acked[port_access]) begin
+      sequence_acked[port_access] = 1'b1;
+      sequence_ack_time[port_access] = $realtime;
+      if (port_access == 0 && reset_after_ack)
+        reset_go = 1'b1;
+    end
+  end
+
+  task automatic port_wait_acked(int index);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > PORT_PATIENCE)
+        port_abort($sformatf("csr_ack did not rise %0d reg_clk cycles after csr_req rose for the %s", PORT_PATIENCE,
+                             access_name(index)));
+    end while (!sequence_acked[index]);
+  endtask
+
+  task automatic port_requests();
+    for (int index = 0; index < sequence_length; index++) begin
+      if (index == 0) begin
+        port_wait_ack(1'b0, "the last access");
+        csr_addr = sequence_address[0];
+        csr_write = sequence_write[0];
+        csr_wdata = sequence_wdata[0];
+      end else if (raise_gap > 0) begin
+        repeat (raise_gap) @(negedge reg_clk);
+      end else begin
+        port_wait_ack(1'b0, $sformatf("csr_req fell for the %s", access_name(index - 1)));
+      end
+      port_access = index;
+      port_open = 1'b1;
+      csr_req = 1'b1;
+      sequence_raise_time[index] = $realtime;
+      if (index == 0 && !reset_after_ack)
+        reset_go = 1'b1;
+      port_wait_acked(index);
+
+      // csr_rdata is taken here even where rst_n has cleared csr_ack, because only reg_rst_n clears csr_rdata.
+      sequence_rdata[index] = csr_rdata;
+      sequence_cut[index] = !csr_ack;
+
+      // hold, then the next access at the edge that lowers csr_req
+      if (hold_style == HOLD_RELEASE) begin
+        wait (reset_done);
+        @(negedge reg_clk);
+      end else begin
+        for (int held = 0; held < hold_cycles && (hold_style == HOLD_FIXED || csr_ack); held++)
+          @(negedge reg_clk);
+      end
+      csr_req = 1'b0;
+      port_open = 1'b0;
+      if (index + 1 < sequence_length) begin
+        csr_addr = sequence_address[index + 1];
+        csr_write = sequence_write[index + 1];
+        csr_wdata = sequence_wdata[index + 1];
+      end
+    end
+    port_wait_ack(1'b0, $sformatf("csr_req fell for the %s", access_name(sequence_length - 1)));
+    sequence_end_time = $realtime;
+  endtask
+
+  task automatic port_reset();
+    wait (reset_go);
+    #(reset_offset_ps * 1ps);
+    rst_n = 1'b0;
+    frame_running = 1'b0;
+    staged_known = 1'b0;
+    for (int index = 0; index < sequence_length; index++)
+      sequence_caught[index] = !sequence_acked[index];
+    repeat (reset_cycles) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    reset_rise_time = $realtime;
+    reset_done = 1'b1;
+  endtask
+
+  initial begin
+    forever begin
+      wait (port_pending);
+      sequence_acked = '{default: 1'b0};
+      sequence_caught = '{default: 1'b0};
+      sequence_cut = '{default: 1'b0};
+      reset_go = 1'b0;
+      reset_done = 1'b0;
+      fork
+        port_requests();
+        if (reset_armed)
+          port_reset();
+      join
+      reset_armed = 1'b0;
+      port_pending = 1'b0;
+    end
+  end
+
+  function automatic void set_access(int index, bit write, logic [11:0] address, logic [31:0] wdata);
+    sequence_write[index] = write;
+    sequence_address[index] = address;
+    sequence_wdata[index] = wdata;
+    sequence_length = index + 1;
+  endfunction
+
+  // An offset on an edge of reg_clk moves by a picosecond, so that neither a rise of csr_ack nor the requester's
+  // samples race rst_n.
+  function automatic void arm_reset(int offset_ps, int cycles, bit after_ack);
+    reset_offset_ps = offset_ps % reg_half_ps == 0 ? offset_ps + 1 : offset_ps;
+    reset_cycles = cycles;
+    reset_after_ack = after_ack;
+    reset_armed = 1'b1;
+  endfunction
+
+  function automatic string reset_label(string reference);
+    return $sformatf("rst_n %0.3f ns after %s for %0d cycles", reset_offset_ps / 1000.0, reference, reset_cycles);
+  endfunction
+
+  task automatic port_run(int style, int cycles, int gap);
+    if (style == HOLD_RELEASE && !reset_armed)
+      port_abort("a hold until the release of rst_n needs an rst_n pulse");
+    hold_style = style;
+    hold_cycles = cycles;
+    raise_gap = gap;
+    port_pending = 1'b1;
+    wait (!port_pending);
+  endtask
+
+  // A directed case that misses its point cannot check it, so it fails.
+  function automatic void need_caught(int index);
+    if (!sequence_caught[index])
+      port_fault($sformatf("csr_ack for the %s rose before rst_n fell, so the case does not catch it", access_name(index)));
+  endfunction
+
+  task automatic port_expect(logic [11:0] address, logic [31:0] expected);
+    logic [31:0] data;
+    csr_read_word(address, data);
+    if (data !== expected)
+      port_fault($sformatf("%s reads %h, expected %h", register_name(address), data, expected));
+  endtask
+
+  function automatic void expect_read(int index, logic [31:0] expected);
+    if (sequence_rdata[index] !== expected)
+      port_fault($sformatf("the %s gives %h, expected %h", access_name(index), sequence_rdata[index], expected));
+  endfunction
+
+  function automatic logic [31:0] fresh_base();
+    logic [31:0] value;
+    value = next_random(random_state);
+    return (value & BASE_MASK) == 32'h0 ? value | 32'h20 : value;
+  endfunction
+
+  function automatic bit port_runs(string part);
+    return port_part == "" || port_part == part;
+  endfunction
+
+  // a read that rst_n meets after the clk side has read the old value
+  task automatic port_caught_read();
+    logic [31:0] value;
+    value = fresh_base();
+    arm_reset(random_range(random_state, 15000, 23000), RESET_CYCLES, 1'b0);
+    port_case = {"caught read, ", reset_label("csr_req rose")};
+    csr_write_word(REG_BASE_L_LO, value);
+    set_access(0, 1'b0, REG_BASE_L_LO, 32'h0);
+    port_run(HOLD_FIXED, 0, 0);
+    need_caught(0);
+    expect_read(0, 32'h0);
+    port_close();
+    $display("%s: read answered %0.3f ns after the release", port_case, sequence_ack_time[0] - reset_rise_time);
+  endtask
+
+  // writes that rst_n meets after the clk side has done them, and a read of the reset value
+  task automatic port_caught_write();
+    logic [31:0] value;
+    arm_reset(random_range(random_state, 18000, 24000), RESET_CYCLES, 1'b0);
+    port_case = {"caught write of BASE_L_LO, ", reset_label("csr_req rose")};
+    csr_write_word(REG_BASE_L_LO, 32'hCF33_CF80);
+    set_access(0, 1'b1, REG_BASE_L_LO, 32'hB880_D820);
+    port_run(HOLD_FIXED, 0, 0);
+    need_caught(0);
+    port_expect(REG_BASE_L_LO, 32'hB880_D820);
+    port_close();
+
+    // Cell 0 of each eye is loaded, so that no block can leave without tiles. The next reset stops the frame
+    // while the drain still holds its tile requests, since the bases are back at 0.
+    for (int eye = 0; eye < eye_count; eye++) begin
+      build_mesh(eye, MESH_STAGED);
+      load_vertices(eye, 0, 0, 1);
+      load_vertices(eye, 1, 0, 1);
+    end
+    arm_reset(random_range(random_state, 18000, 24000), RESET_CYCLES, 1'b0);
+    port_case = {"caught write of CTRL.ENABLE, ", reset_label("csr_req rose")};
+    set_access(0, 1'b1, REG_CTRL, 32'h1);
+    port_run(HOLD_FIXED, 0, 0);
+    need_caught(0);
+    port_expect(REG_CTRL, 32'h1);
+    csr_read_word(REG_STATUS, value);
+    if (!value[0])
+      port_fault($sformatf("STATUS reads %h, expected BUSY set by the frame that ENABLE starts", value));
+    port_close();
+    port_case = "rst_n that stops the frame";
+    pulse_rst(RESET_CYCLES);
+    port_expect(REG_STATUS, STATUS_DRAIN);
+    port_close();
+
+    // the accesses below write vertices 0 and 1 of the left eye
+    forget_mesh();
+
+    value = fresh_base();
+    arm_reset(random_range(random_state, 18000, 24000), RESET_CYCLES, 1'b0);
+    port_case = {"caught read of BASE_R_LO, ", reset_label("csr_req rose")};
+    csr_write_word(REG_BASE_R_LO, value);
+    set_access(0, 1'b0, REG_BASE_R_LO, 32'h0);
+    port_run(HOLD_FIXED, 0, 0);
+    need_caught(0);
+    expect_read(0, 32'h0);
+    port_close();
+    $display("caught writes and read: rst_n about 20 ns after csr_req rose, the frame started by ENABLE seen busy");
+  endtask
+
+  // a write acknowledged before rst_n, csr_req held through it, then a read of ID
+  task automatic port_acknowledged();
+    arm_reset(random_range(random_state, 17000, 23000), 55, 1'b1);
+    port_case = {"acknowledged write held through rst_n, ", reset_label("csr_ack rose")};
+    set_access(0, 1'b1, REG_BASE_L_LO, 32'hF130_78A0);
+    set_access(1, 1'b0, REG_ID, 32'h0);
+    port_run(HOLD_RELEASE, 0, 1);
+    expect_read(1, ID_VALUE);
+    port_expect(REG_BASE_L_LO, 32'h0);
+    port_close();
+    $display("%s: ID read answered %0.3f ns after the release", port_case, sequence_ack_time[1] - reset_rise_time);
+  endtask
+
+  // a caught write, then the next access set up as csr_req falls
+  task automatic port_next_access();
+    int hold;
+    logic [31:0] value;
+    logic [31:0] vertex;
+    hold = random_range(random_state, 1, 2);
+    value = fresh_base();
+    vertex = next_random(random_state) & VERTEX_MASK;
+    arm_reset(random_range(random_state, 19000, 21000), random_range(random_state, RESET_CYCLES, 55), 1'b0);
+    port_case = $sformatf("next access %0d cycles after a caught write, %s", hold, reset_label("csr_req rose"));
+    set_access(0, 1'b1, REG_BASE_L_LO, value);
+    set_access(1, 1'b1, REG_MESH_DATA3, vertex);
+    port_run(HOLD_FIXED, hold, 0);
+    need_caught(0);
+    port_expect(REG_BASE_L_LO, value & BASE_MASK);
+    port_expect(REG_MESH_ADDR, 32'd1);
+    port_close();
+    $display("%s: MESH_ADDR 1", port_case);
+  endtask
+
+  // rst_n one step later at each point, from before csr_req is registered to after csr_ack falls
+  task automatic port_sweep(int span_ps);
+    int points;
+    int caught;
+    int cut;
+    logic [31:0] value;
+    points = (span_ps - SWEEP_FIRST_PS) / SWEEP_STEP_PS + 2;
+    caught = 0;
+    cut = 0;
+    for (int point = 0; point < points; point++) begin
+      value = fresh_base();
+      arm_reset(SWEEP_FIRST_PS + point * SWEEP_STEP_PS, random_range(random_state, RESET_CYCLES, PORT_LONGEST_RESET), 1'b0);
+      case (point % 3)
+        0: set_access(0, 1'b1, REG_BASE_L_LO, value);
+        1: set_access(0, 1'b1, REG_MESH_DATA3, value & VERTEX_MASK);
+        default: set_access(0, 1'b0, REG_BASE_R_LO, 32'h0);
+      endcase
+      port_case = $sformatf("sweep point %0d, %s, %s", point, access_name(0), reset_label("csr_req rose"));
+      if (point % 3 == 2)
+        csr_write_word(REG_BASE_R_LO, value);
+      port_run(HOLD_FIXED, 0, 0);
+
+      // ID is read first because it is not 0, so a read that the design answers with a late repeat of the access
+      // gives the wrong data, where a register back at its reset value would match.
+      port_expect(REG_ID, ID_VALUE);
+      case (point % 3)
+        0: port_expect(REG_BASE_L_LO, sequence_caught[0] ? value & BASE_MASK : 32'h0);
+        1: port_expect(REG_MESH_ADDR, sequence_caught[0] ? 32'd1 : 32'd0);
+        default: expect_read(0, sequence_caught[0] ? 32'h0 : value & BASE_MASK);
+      endcase
+      port_close();
+      caught += int'(sequence_caught[0]);
+      cut += int'(sequence_cut[0]);
+    end
+    if (caught == 0 || caught == points)
+      fail($sformatf("sweep: rst_n caught %0d of %0d accesses, so it missed one side of the acknowledge", caught, points));
+    if (cut == 0)
+      fail($sformatf("sweep: rst_n cleared csr_ack within the cycle of its rise at none of %0d points", points));
+    $display("sweep: %0d points from %0.3f to %0.3f ns after csr_req rose, %0d caught and %0d acknowledged before rst_n",
+             points, SWEEP_FIRST_PS / 1000.0, (SWEEP_FIRST_PS + (points - 1) * SWEEP_STEP_PS) / 1000.0, caught,
+             points - caught);
+    $display("sweep: csr_ack cleared by rst_n before the falling edge after its rise at %0d points", cut);
+  endtask
+
+  // Requesters that hold csr_req 0 to 10 cycles after csr_ack, one of which lowers it early when csr_ack falls,
+  // with a write of BASE_L_LO and the write of MESH_DATA3 set up behind it. At every other point rst_n falls
+  // in the hold of the first access, and at the rest anywhere in the two accesses.
+  task automatic port_holds(int span_ps);
+    int point;
+    int cut;
+    bit in_hold;
+    string reference;
+    logic [31:0] value;
+    logic [31:0] vertex;
+    point = 0;
+    cut = 0;
+    for (int hold = 0; hold <= HOLD_LONGEST; hold++) begin
+      for (int style = HOLD_FIXED; style <= HOLD_WATCH; style++) begin
+        value = fresh_base();
+        vertex = next_random(random_state) & VERTEX_MASK;
+        in_hold = (hold + style) % 2 == 0;
+        if (in_hold)
+          arm_reset(random_range(random_state, SWEEP_FIRST_PS, (hold + 1) * 2 * reg_half_ps),
+                    random_range(random_state, RESET_CYCLES, PORT_LONGEST_RESET), 1'b1);
+        else
+          arm_reset(random_range(random_state, SWEEP_FIRST_PS, 2 * span_ps + hold * 2 * reg_half_ps),
+                    random_range(random_state, RESET_CYCLES, PORT_LONGEST_RESET), 1'b0);
+        reference = "csr_req rose";
+        if (in_hold)
+          reference = "csr_ack rose";
+        port_case = $sformatf("hold point %0d, csr_req held %0d cycles after csr_ack, %s", point, hold,
+                              reset_label(reference));
+        if (style == HOLD_WATCH)
+          port_case = $sformatf("hold point %0d, csr_req held %0d cycles after csr_ack or until it falls, %s", point,
+                                hold, reset_label(reference));
+        set_access(0, 1'b1, REG_BASE_L_LO, value);
+        set_access(1, 1'b1, REG_MESH_DATA3, vertex);
+        port_run(style, hold, 0);
+        port_expect(REG_BASE_L_LO, sequence_caught[0] ? value & BASE_MASK : 32'h0);
+        port_expect(REG_MESH_ADDR, sequence_caught[1] ? 32'd1 : 32'd0);
+        port_close();
+        cut += int'(sequence_cut[0]);
+        point++;
+      end
+    end
+    $display("holds: %0d points, csr_req held 0 to %0d cycles after csr_ack", point, HOLD_LONGEST);
+    $display("holds: csr_ack cleared by rst_n before the falling edge after its rise at %0d points", cut);
+  endtask
+
+  task automatic test_register_resets();
+    int span_ps;
+    void'($value$plusargs("case=%s", port_part));
+    start_bench(64, 6);
+    port_watch = 1'b1;
+
+    // span of an access without a reset
+    port_case = "access without a reset";
+    set_access(0, 1'b1, REG_BASE_R_HI, 32'h0000_005A);
+    port_run(HOLD_FIXED, 0, 0);
+    port_close();
+    span_ps = $rtoi((sequence_end_time - sequence_raise_time[0]) * 1000.0 + 0.5);
+    $display("an access takes %0.3f ns from the rise of csr_req to the fall of csr_ack", span_ps / 1000.0);
+
+    if (port_runs("caught_read"))
+      port_caught_read();
+    if (port_runs("caught_write"))
+      port_caught_write();
+    if (port_runs("acknowledged"))
+      port_acknowledged();
+    if (port_runs("next_access"))
+      port_next_access();
+    if (port_runs("sweep"))
+      port_sweep(span_ps);
+    if (port_runs("holds"))
+      port_holds(span_ps);
+
+    // bounds over every access without a reset
+    port_case = "bounds";
+    if (bound_rises == 0 || bound_falls == 0)
+      port_fault($sformatf("%0d rises and %0d falls of csr_req without a reset, too few to bound csr_ack", bound_rises, bound_falls));
+    port_close();
+    $display("csr_ack rose at most %0d and fell at most %0d reg_clk cycles after csr_req in %0d accesses without a reset",
+             rise_worst, fall_worst, bound_rises);
+  endtask
+
   // MAIN
   initial begin
     string name;
@@ -1455,6 +2059,7 @@ module skoll_warp_tb;
       "directed": test_directed();
       "test_reset": test_test_mode_reset();
       "frame_end": test_frame_end();
+      "register_resets": test_register_resets();
       default: fail($sformatf("no test named %s", name));
     endcase
     u_fabric.report();

@@ -4,6 +4,10 @@ module spine_csr #(
 ) (
   input  logic         reg_clk,
   input  logic         reg_rst_n,
+  input  logic         ack_clear_n,    // either reset, asserted at once
+  input  logic         test_mode,
+  input  logic         scan_en,
+  input  logic         scan_in,
   input  logic         csr_req,
   output logic         csr_ack,
   input  logic         csr_write,
@@ -50,30 +54,50 @@ module spine_csr #(
   localparam logic [3:0] MESH_HOLD = 4'd8;
 
   // PORT REGISTERS, REG_CLK SIDE
-  // The port is registered on reg_clk before anything crosses, so the clk
-  // side sees only reg_clk registers and the port keeps its own budget.
+  // An access starts when the port is idle and the clk side has ended its
+  // half of the last one. Address, write and data are taken only then, and
+  // port_req stays high until csr_ack rises, so they are held for as long as
+  // the clk side may load them. A reset that holds csr_ack clear leaves
+  // port_req high, and the clk side does the access again after its release.
   logic        port_req;
   logic        port_write;
   logic [11:0] port_addr;
   logic [31:0] port_wdata;
+  logic        ack_seen;
+  logic        acked;          // csr_ack has risen for this csr_req
+  logic        port_start;
+  logic        port_answer;
+  logic        ack_rise;
+  logic        ack_next;
+
+  assign port_start = csr_req && !port_req && !acked && !ack_seen;
+  assign port_answer = port_req && ack_seen && !csr_ack;
+  assign ack_rise = port_answer && ack_clear_n;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       port_req <= 1'b0;
+      acked <= 1'b0;
     end else begin
-      port_req <= csr_req;
+      if (port_start)
+        port_req <= 1'b1;
+      else if (ack_rise)
+        port_req <= 1'b0;
+      acked <= csr_req && (acked || ack_rise);
     end
   end
 
   always_ff @(posedge reg_clk) begin
-    port_write <= csr_write;
-    port_addr <= csr_addr;
-    port_wdata <= csr_wdata;
+    if (port_start) begin
+      port_write <= csr_write;
+      port_addr <= csr_addr;
+      port_wdata <= csr_wdata;
+    end
   end
 
   // HANDSHAKE, CLK SIDE
-  // The port registers hold address and data stable while port_req is high,
-  // so they are sampled once the synchronized request is seen.
+  // A request that is still high when the clk side leaves reset belongs to
+  // an access that was never acknowledged, so it is done again.
   logic        request;
   logic        captured;
   logic        ack_clk;
@@ -114,26 +138,34 @@ module spine_csr #(
   assign unused_byte_offset = ^port_addr[1:0];
 
   // HANDSHAKE, REG_CLK SIDE
-  // The acknowledge rises only while the request is high and falls only
-  // once both are low, so a clk side reset mid-access gives one acknowledge.
-  logic ack_seen;
-
+  // csr_ack is cleared as soon as either reset is asserted. It is set only
+  // by an acknowledge that the clk side gave after seeing port_req, which
+  // the acknowledge synchronizer shows once the clear is released: rst_n
+  // holds the clear for at least its minimum length plus two reg_clk edges,
+  // and an acknowledge from before the reset leaves the synchronizer sooner.
   sync_2ff u_ack_sync (
     .clk (reg_clk),
     .d   (ack_clk),
     .q   (ack_seen)
   );
 
+  assign ack_next = port_answer || (csr_ack && csr_req);
+
+  scan_clear_dff u_ack_port (
+    .clk       (reg_clk),
+    .clear_n   (ack_clear_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .d         (ack_next),
+    .q         (csr_ack)
+  );
+
   always_ff @(posedge reg_clk) begin
-    if (!reg_rst_n) begin
-      csr_ack <= 1'b0;
+    if (!reg_rst_n)
       csr_rdata <= '0;
-    end else if (!csr_ack && ack_seen && csr_req) begin
-      csr_ack <= 1'b1;
+    else if (port_answer)
       csr_rdata <= read_data;
-    end else if (csr_ack && !ack_seen && !csr_req) begin
-      csr_ack <= 1'b0;
-    end
   end
 
   // WRITE DECODE
