@@ -719,7 +719,7 @@ the clear gate beside each flop and the synchronizers' bypass mux) are kept
 by synthesis, which otherwise shared them across the spine or gave the mux a
 consensus term of the raw reset. The slice RTL is unchanged.
 
-The register port's handshake was changed after that to meet the rule of
+Commit 0c6e378 changes the register port's handshake to meet the rule of
 Resets around ``rst_n``. The port registers load only as an access starts,
 the request to the ``clk`` side stays high until ``csr_ack`` rises, and
 ``csr_ack`` comes from a flop that either reset clears at once, through a
