@@ -142,32 +142,32 @@ scan in   28.5   67.5   286.6  445.8  30.5  129.8  257.7  463.6
 scan out  102.3  189.8  335.4  487.0  97.5  203.6  358.6  516.3
 ========  =====  =====  =====  =====  ====  =====  =====  =====
 
-Flat slack of the release build
+Flat slack of the current build
 -------------------------------
 
-The release 1.2 build of b52f422 (run 18) was timed flat by
-``make flat-timing`` with the same budgets, on the routed netlists and the
-flow's SPEF files with propagated clocks. Every slice port group meets setup
-and hold in all eight contexts, at SS and FF, in func and in shift. The worst
-setup margin of a port group is 255.8 ps (fill in, r0) and the worst hold
-margin 27.3 ps (px out, l1, at FF). The worst paths overall are inside a
-slice (setup +17.4 ps at SS) and inside the top (hold +7.6 ps at FF). The
-slice's netlist is release 1.1's; the groups moved with the top's new layout.
-The tables below are printed by ``python3 tests/budget_revision.py --contexts``.
+The build of 063f6c9 (run 19, the register port's mended handshake) was timed
+flat by ``make flat-timing`` with the same budgets, on the routed netlists and
+the flow's SPEF files with propagated clocks. Every slice port group meets
+setup and hold in all eight contexts, at SS and FF, in func and in shift. The
+worst setup margin of a port group is 196.4 ps (fill in, l2) and the worst hold
+margin 31.0 ps (scan in, r0, at FF). The worst paths overall are inside a slice
+(setup +17.4 ps at SS) and inside the top (hold +11.5 ps at FF). The slice's
+netlist is release 1.1's; the groups moved with the top's new layout. The
+tables below are printed by ``python3 tests/budget_revision.py --contexts``.
 
 Setup at SS, func (ps)
 
 ========  =====  =====  =====  =====  =====  =====  =====  =====
 group     l0     l1     l2     l3     r0     r1     r2     r3
 ========  =====  =====  =====  =====  =====  =====  =====  =====
-fill in   264.9  270.1  260.2  295.7  255.8  275.1  278.9  306.5
-vtx in    549.2  548.6  561.4  567.2  564.4  535.4  552.5  559.1
-vtx out   619.8  638.9  562.7  605.9  642.1  623.6  535.8  633.1
-treq in   393.0  407.7  426.7  386.8  412.9  434.9  429.1  432.6
-treq out  560.5  573.5  523.3  557.7  563.9  552.8  514.9  548.5
-px in     567.4  546.2  572.9  601.7  577.7  575.3  568.0  598.3
-px out    561.9  571.6  549.6  556.0  565.4  597.6  539.4  563.2
-rst_n in  515.5  483.5  513.2  480.0  458.2  415.9  405.9  474.8
+fill in   261.1  224.4  196.4  303.5  266.1  210.7  251.1  293.4
+vtx in    557.9  523.8  553.2  566.1  574.9  551.6  546.9  568.9
+vtx out   615.5  618.5  631.3  596.0  626.6  619.7  632.7  621.6
+treq in   399.4  411.0  422.2  420.9  443.6  446.4  417.3  430.1
+treq out  551.4  563.9  549.2  553.3  559.5  553.2  568.5  546.9
+px in     561.5  563.3  545.2  601.2  607.1  576.4  530.4  581.3
+px out    549.6  571.3  555.8  553.8  560.6  552.9  568.9  546.9
+rst_n in  457.3  361.3  422.3  432.3  456.5  483.3  319.9  510.6
 ========  =====  =====  =====  =====  =====  =====  =====  =====
 
 Hold at FF, func (ps)
@@ -175,14 +175,14 @@ Hold at FF, func (ps)
 ========  =====  =====  =====  =====  =====  =====  =====  =====
 group     l0     l1     l2     l3     r0     r1     r2     r3
 ========  =====  =====  =====  =====  =====  =====  =====  =====
-fill in   80.3   66.3   78.8   79.8   79.9   75.2   79.8   74.5
-vtx in    54.1   46.0   51.3   43.9   52.0   51.3   47.5   48.1
-vtx out   45.1   37.7   75.5   49.8   33.7   46.8   85.7   40.5
-treq in   111.8  105.3  99.3   119.7  99.5   90.4   96.3   96.6
-treq out  30.4   29.4   44.7   31.2   32.2   29.0   65.9   38.1
-px in     65.6   75.4   62.6   59.4   56.2   65.4   65.5   60.7
-px out    31.4   27.3   51.8   34.2   38.0   28.7   55.7   40.6
-rst_n in  104.5  116.2  103.6  119.1  126.8  146.2  148.9  115.6
-scan in   38.1   77.2   265.2  357.3  39.7   115.2  301.4  432.8
-scan out  121.9  207.9  381.9  494.1  98.0   227.9  350.0  487.8
+fill in   91.4   82.5   83.9   81.8   70.2   69.5   78.5   73.3
+vtx in    53.8   54.9   52.6   44.6   52.8   49.4   46.5   45.9
+vtx out   44.5   51.5   37.9   55.5   44.4   48.0   39.7   43.4
+treq in   111.3  103.2  104.1  101.3  89.5   86.5   97.7   96.7
+treq out  36.8   34.6   37.6   38.0   32.8   37.2   31.2   41.2
+px in     67.0   73.9   77.5   56.0   51.4   70.0   69.7   55.9
+px out    43.1   37.3   33.2   47.4   34.3   35.1   31.9   45.2
+rst_n in  130.2  174.7  147.0  139.7  128.3  114.3  195.9  104.7
+scan in   32.8   83.6   282.6  417.1  31.0   104.4  245.8  409.5
+scan out  105.9  228.1  377.1  548.2  100.9  250.0  360.2  497.7
 ========  =====  =====  =====  =====  =====  =====  =====  =====

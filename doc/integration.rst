@@ -154,26 +154,27 @@ corner was not reported.
 ========  ===========  ======  =========  =====  =====  =====  =========
 ports     clock        corner  registers  min    mean   max    from mean
 ========  ===========  ======  =========  =====  =====  =====  =========
-``fab_``  ``clk``      SS      645        718.8  724.8  729.4  6.0
-``fab_``  ``clk``      FF      645        491.8  497.3  501.2  5.5
-``pix_``  ``clk``      SS      243        720.4  725.9  730.6  5.6
-``pix_``  ``clk``      FF      243        493.8  498.7  502.8  4.8
-``csr_``  ``reg_clk``  SS      77         85.4   86.7   88.0   1.3
-``csr_``  ``reg_clk``  FF      77         48.7   50.1   51.4   1.4
+``fab_``  ``clk``      SS      645        692.5  697.3  703.2  5.9
+``fab_``  ``clk``      FF      645        472.6  477.4  480.9  4.8
+``pix_``  ``clk``      SS      241        699.4  702.2  705.2  3.1
+``pix_``  ``clk``      FF      241        479.1  482.1  484.3  3.0
+``csr_``  ``reg_clk``  SS      78         107.6  109.0  109.9  1.3
+``csr_``  ``reg_clk``  FF      78         62.2   63.3   64.1   1.1
 ========  ===========  ======  =========  =====  =====  =====  =========
 
 Latency is in ps from the clock pin to the registers behind each port group.
-The last column gives the farthest register from the group's mean.
+The last column gives the farthest register from the group's mean. The
+figures are those of the build of 063f6c9 (run 19).
 
 The trunk has one tap for each slice row. The mean latency of a row's spine
-registers is 724.3, 738.8, 724.1 and 725.7 ps at SS from the north, and the
-two slices of a row receive their clock within 4.3 ps of each other. Over all ``clk``
-registers of the spine and the slices (with the slice's insertion delay of
-268.4 ps at SS and 164.7 ps at FF from its views), the latency runs from
-682.7 to 763.5 ps at SS (80.9 ps of skew) and from 474.1 to 542.7 ps at FF
-(68.6 ps). The chip sees the latency in the top's Liberty as
-clock-to-output: ``fab_req_valid`` leaves 840 to 847 ps after ``clk`` at SS
-and 560 to 561 ps at FF (late arcs, at the least load and clock slew of the
+registers is 699.6, 709.3, 700.4 and 701.4 ps at SS from the north, and the
+two slices of a row receive their clock within 3.0 ps of each other. Over all
+``clk`` registers of the spine and the slices (with the slice's insertion
+delay of 268.4 ps at SS and 164.7 ps at FF from its views), the latency runs
+from 680.8 to 726.0 ps at SS (45.2 ps of skew) and from 470.8 to 501.7 ps at
+FF (30.9 ps). The chip sees the latency in the top's Liberty as
+clock-to-output: ``fab_req_valid`` leaves 812 to 816 ps after ``clk`` at SS
+and 535 ps at FF (late arcs, at the least load and clock slew of the
 tables).
 
 Resets
@@ -248,24 +249,25 @@ block's registers, not from the clock pin: the constraints name the register
 whose arrival is nearest the mean as the reference pin. They pick it each
 time they are read, on the database and parasitics then loaded, so two
 sessions can name different registers of nearly equal arrival. In the
-release build the hand-off SDC names
-``u_collect_l.g_fifo[3].entry[22]$_DFF_P_/CLK`` for ``clk`` and
-``u_csr.port_req$_SDFF_PP0_/CLK`` for ``reg_clk`` at the top, and
+build of 063f6c9 the hand-off SDC names
+``u_px_pipe1_r3.g_data.data_q[32]$_DFF_P_/CLK`` for ``clk`` and
+``u_csr.csr_rdata[16]$_SDFFE_PP0P_/CLK`` for ``reg_clk`` at the top, and
 ``u_dir.hi_ty[7]$_DFFE_PP_/CLK`` in the slice. The layout's final step had
-named ``u_vtx_pipe_r3.g_data.data_q[116]$_DFF_P_/CLK``,
-``u_csr.port_wdata[9]$_DFF_P_/CLK`` and
+named ``u_fill_router.fill_data[123]$_DFF_P_/CLK``,
+``u_csr.csr_rdata[13]$_SDFFE_PP0P_/CLK`` and
 ``u_interp.g_store_slot[1].g_store_column[7].vertex[86]$_DFF_P_/CLK``. The outside
-time is thus measured against a clock that arrives some 725 ps (SS) after the
+time is thus measured against a clock that arrives some 700 ps (SS) after the
 ``clk`` pin, as in the latency table above. The chip's registers at
 the far end of each path must be clocked with that latency, or the budget
 moves by the difference.
 
 Timed flat, with the slices' netlists in place of their views, the same
 constraints count the slices' registers as well, which arrive earlier, and
-name a slice register 12.8 ps (FF) before the top's own reference. The
+name a slice register that arrives earlier than the top's own reference
+(12.8 ps at FF in release 1.1, run 17). The
 ``clk`` inputs then read their hold that much worse than the top alone. The
 layout's final hold repair gives these inputs 10 ps more hold margin for
-this reason, and flat timing reads +7.6 ps for the top's own hold at FF.
+this reason, and flat timing reads +11.5 ps for the top's own hold at FF.
 
 ============================================  ===========  ============  ============
 top ports                                     clock        outside, max  outside, min
@@ -342,16 +344,15 @@ of the final layout, and sign-off also extracts a single set for every corner.
 Sign-off
 --------
 
-Both levels' whole sign-off runs in the release 1.2 build are SIGNOFF PASS,
+Both levels' whole sign-off runs in the build of 063f6c9 are SIGNOFF PASS,
 the top's DRC with no marker judged. The slice grid's vias onto the banks'
 M4 supply pins give each cut a pad of the minimum height, which is legal
 where the banks' pins are not drawn, so a parent that places the slice GDS
 without the banks' layout reads no M4.W.3 marker there. ``make
-check-nested-pins`` fails on any such marker on a bank pin. The slice's release
-run (``signoff run --release``) of release 1.2 passes; the top's has not been
-run yet. One project
-item stays open in ``signoff/pending``, the three mutants that survive at the
-top, which passes its bars. It does not change the hand-off files.
+check-nested-pins`` fails on any such marker on a bank pin. Both levels'
+release runs (``signoff run --release``) on this build pass too. One
+project item stays open in ``signoff/pending``, the three mutants that survive
+at the top, which passes its bars. It does not change the hand-off files.
 
 The sign-off runs leave some things out, and say so in their notes:
 
@@ -362,8 +363,8 @@ The sign-off runs leave some things out, and say so in their notes:
 - DRC runs on a fifth of the die's 10 um windows (76 of 378 in the slice,
   770 of 3,850 at the top), and markers in rules that stock blocks also
   break are not judged. The flow's own deck, run over pieces of the GDS,
-  judged every window of the slice and 2,972 of the top's (all beside its
-  spine and 112 on it).
+  judged every window of the slice and 3,300 of the top's (all beside its
+  spine and 440 of the 990 on it).
 - The kit has no LVS deck. The GDS's metal and vias are traced to the cells'
   pins, and no device is extracted.
 - The memories' timing views are typical only, and their power is the

@@ -7,33 +7,44 @@ clocks, and their hold at SS. Runs 4 to 8 are routed: setup is at SS and hold
 at FF, each from a session of that corner alone, with extracted parasitics and
 propagated clocks. DRC is the router's own count.
 
-===  ==========  =======  =========  ==============  =========  =========  ========  ===  =========
-run  level       commit   stage      WNS (ps)        TNS (ns)   hold (ps)  overflow  DRC  die (um2)
-===  ==========  =======  =========  ==============  =========  =========  ========  ===  =========
-1    warp_slice  80a268c  synthesis  -85.5           n/a        n/a        n/a       n/a  n/a
-1    skoll_warp  80a268c  synthesis  -3,629          n/a        n/a        n/a       n/a  n/a
-2    warp_slice  b67e1d9  place      -60.8 / +21.2   -2.10 / 0  +11.6      6         n/a  35,018
-2    skoll_warp  b67e1d9  place      -353.6 / +16.1  -2.04 / 0  n/a        18        n/a  374,040
-3    warp_slice  d1d730b  place      -76.8 / +17.7   -1.39 / 0  +10.3      n/a       n/a  35,200
-3    skoll_warp  d1d730b  place      -248.6 / +27.8  -0.32 / 0  +3.1       143       n/a  375,910
-4    warp_slice  1174188  GDS        +20.9           0          +10.0      5         0    35,200
-5    warp_slice  33aa9e0  GDS        +20.1           0          +5.7       8         0    35,200
-5    skoll_warp  33aa9e0  GDS        +3.5            0          +12.2      245       0    375,879
-6    warp_slice  ae23e23  GDS        +14.9           0          +8.6       4         0    35,200
-6    skoll_warp  ae23e23  GDS        -4.1            n/a        +16.0      n/a       0    375,879
-7    skoll_warp  c9cbe4d  GDS        +14.9           0          +1.9       142       0    375,879
-8    skoll_warp  8461f48  GDS        +11.1           0          +14.1      115       0    375,879
-9    warp_slice  4803a6e  GDS        +7.1            0          +13.3      7         0    35,200
-9    skoll_warp  8ab5192  GDS        +4.2            0          +3.4       140       0    375,879
-10   warp_slice  d9ca904  GDS        +17.4           0          +14.1      n/a       0    35,200
-10   skoll_warp  d9ca904  GDS        +17.0           0          +14.0      n/a       0    375,879
-11   warp_slice  56c454d  GDS        +17.4           0          +14.1      n/a       0    35,200
-11   skoll_warp  56c454d  GDS        +17.0           0          +14.0      n/a       0    375,879
-===  ==========  =======  =========  ==============  =========  =========  ========  ===  =========
+===  ==========  =======  =========  ==============  =========  =========  ========  =====  =========
+run  level       commit   stage      WNS (ps)        TNS (ns)   hold (ps)  overflow  DRC    die (um2)
+===  ==========  =======  =========  ==============  =========  =========  ========  =====  =========
+1    warp_slice  80a268c  synthesis  -85.5           n/a        n/a        n/a       n/a    n/a
+1    skoll_warp  80a268c  synthesis  -3,629          n/a        n/a        n/a       n/a    n/a
+2    warp_slice  b67e1d9  place      -60.8 / +21.2   -2.10 / 0  +11.6      6         n/a    35,018
+2    skoll_warp  b67e1d9  place      -353.6 / +16.1  -2.04 / 0  n/a        18        n/a    374,040
+3    warp_slice  d1d730b  place      -76.8 / +17.7   -1.39 / 0  +10.3      n/a       n/a    35,200
+3    skoll_warp  d1d730b  place      -248.6 / +27.8  -0.32 / 0  +3.1       143       n/a    375,910
+4    warp_slice  1174188  GDS        +20.9           0          +10.0      5         0      35,200
+5    warp_slice  33aa9e0  GDS        +20.1           0          +5.7       8         0      35,200
+5    skoll_warp  33aa9e0  GDS        +3.5            0          +12.2      245       0      375,879
+6    warp_slice  ae23e23  GDS        +14.9           0          +8.6       4         0      35,200
+6    skoll_warp  ae23e23  GDS        -4.1            n/a        +16.0      n/a       0      375,879
+7    skoll_warp  c9cbe4d  GDS        +14.9           0          +1.9       142       0      375,879
+8    skoll_warp  8461f48  GDS        +11.1           0          +14.1      115       0      375,879
+9    warp_slice  4803a6e  GDS        +7.1            0          +13.3      7         0      35,200
+9    skoll_warp  8ab5192  GDS        +4.2            0          +3.4       140       0      375,879
+10   warp_slice  d9ca904  GDS        +17.4           0          +14.1      n/a       0      35,200
+10   skoll_warp  d9ca904  GDS        +17.0           0          +14.0      n/a       0      375,879
+11   warp_slice  56c454d  GDS        +17.4           0          +14.1      n/a       0      35,200
+11   skoll_warp  56c454d  GDS        +17.0           0          +14.0      n/a       0      375,879
+16   warp_slice  143b672  sign-off   +22.7           0          +13.6      n/a       0      35,200
+16   skoll_warp  143b672  sign-off   +22.1           0          +10.9      n/a       9,642  375,879
+17   warp_slice  1c894a8  sign-off   +22.7           0          +13.6      n/a       0      35,200
+17   skoll_warp  1c894a8  sign-off   +14.6           0          +14.0      n/a       9,642  375,879
+18   warp_slice  b52f422  sign-off   +22.7           0          +13.6      n/a       0      35,200
+18   skoll_warp  b52f422  sign-off   +8.3            0          +13.8      n/a       0      375,879
+19   warp_slice  063f6c9  sign-off   +22.7           0          +13.6      n/a       0      35,200
+19   skoll_warp  063f6c9  sign-off   +14.0           0          +14.0      n/a       0      375,879
+===  ==========  =======  =========  ==============  =========  =========  ========  =====  =========
 
 Placement figures are before and after the placement repair stage, and
 synthesis slack is the plain path report without wires. Overflow is from a
-trial global route.
+trial global route. From run 16 on, the rows are the release builds' whole
+sign-off runs: setup at SS and hold at FF as sign-off reads them, and DRC as
+the markers that sign-off judged (all M4.W.3 over the banks in runs 16 and
+17).
 
 Records
 -------
@@ -87,3 +98,8 @@ Records
   the top's twelve asynchronous-clear flops on scan chains, both whole runs
   SIGNOFF PASS, and the flow's deck in pieces over the slice and the top;
   ``18-slice-drc-windows.csv`` lists the slice's windows and what judged them.
+- ``19-register-port.rst``: the register port's handshake mended around
+  ``rst_n`` (0c6e378), the bench run that fails on the RTL before it, and the
+  build of 063f6c9 by one ``make signoff`` in a fresh clone, with both whole
+  runs SIGNOFF PASS, the release runs and the flow's deck over the new top
+  layout.
