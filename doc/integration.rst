@@ -4,9 +4,9 @@ Skoll-WARP integration notes
 The chip places Skoll-WARP as one hard block, the top level ``skoll_warp``,
 343.062 x 1095.660 um. The block holds the spine and eight copies of one
 hardened warp slice (``warp_slice``, 132.894 x 264.870 um), four on each side
-of the spine. Every figure below comes from the release 1.1 build of 1c894a8
-(run 17, made by ``make signoff`` in a fresh clone) and its whole sign-off
-runs, unless another run is named.
+of the spine. Every figure below comes from the build of 063f6c9 (run 19,
+made by ``make signoff`` in a fresh clone) and its whole sign-off runs,
+unless another run is named.
 
 Slices
 ------
@@ -135,8 +135,8 @@ gives 154 VDD bumps (7 columns, 22 rows), each over two VDD M9 straps, and
 ``flow/scripts/bump_sources.py`` writes the plan from the routed DEF as
 sign-off's power sources (``signoff/skoll_warp_bumps.toml``), three points
 along each strap under a pad. With these sources the top's static drop was
-1.01% on VDD and 1.40% on VSS, within the top's share of 1.7%, and the
-slice's own was 0.56% on each rail, within its 0.8%. Both rest on the
+1.03% on VDD and 1.37% on VSS, within the top's share of 1.7%, and the
+slice's own was 0.58% on each rail, within its 0.8%. Both rest on the
 specification's estimates of the banks' and mesh memories' power.
 The chip's bumps must land on the same straps, at this pitch or finer.
 
@@ -310,8 +310,8 @@ Hand-off files
 and a read-back of every LEF and Liberty in OpenROAD). Each timing view and
 each mode's constraints are written in a session of its own, and the timing
 views are written without port drivers, which would otherwise count into
-every arc. A view that cannot be written stops the target. It took 1.1 min
-for both levels in the release run, checks included.
+every arc. A view that cannot be written stops the target. It took 0.6 min
+for both levels in run 19, checks included.
 
 The LEF and Liberty views of both levels are also committed, in
 ``views/LEVEL/``. ``make views`` copies them from ``build/handoff/`` after a

@@ -138,13 +138,13 @@ that moves them, `make handoff views` rebuilds and copies them. The
 Skoll-WARP integration notes give the pins, the reserved M6 bands, the power
 pins and bump plan, clocks, resets, programming order and port budgets, and
 the Slice port budgets document records the one budget revision and the flat
-slack of the release build.
+slack of the current build.
 
 From a fresh clone:
 
 ```
-make all        # synthesis and layout of both levels, about 15 minutes
-make handoff    # every view of both levels, about 2 minutes
+make all        # synthesis and layout of both levels, about 6 minutes
+make handoff    # every view of both levels, about a minute
 ```
 
 ## Layout of the repository
