@@ -194,19 +194,22 @@ runs of this build list as broken by stock blocks:
   their channels, with the slices' own layout left out (2,860 windows): only
   V5.M6.AUX.2 (48), V6.M7.AUX.2 (6,048) and V7.M8.AUX.2 (31,829), all stock
   rules, PASS.
-- The first 28 of the 84 blocks on the spine (440 of its 990 windows), which
-  hold cells and take about four minutes each unloaded: markers of 15 rules,
-  all of them rules that the whole runs list as broken by stock blocks
-  (most of them V7.M8.AUX.2, V6.M7.AUX.2 and M5.S.5), PASS.
+- All 84 blocks on the spine (990 windows), which hold cells and took 3 to
+  10 minutes each on a free core, in five batches side by side: markers of
+  16 rules, all of them rules that the whole runs list as broken by stock
+  blocks (most of them V7.M8.AUX.2, M4.S.5 and M5.S.5), PASS.
 
-With sign-off's own draws aside, the flow's deck has judged 3,300 of the
-top's 3,850 windows (85.7%) on this layout.
+With sign-off's own draws aside, the flow's deck has now judged every one of
+the top's 3,850 windows on this layout. The spine batches were judged only
+from pieces whose deck had finished (the log ends with its elapsed time);
+pieces stopped when the machine ran short of memory (see Release runs) were
+run again.
 
 The slice's layout is release 1.2's, so its 378 windows stay judged by run
 18's pieces (``runs/18-slice-drc-windows.csv``); sign-off's whole slice run
-here drew the same 76 windows. The union of the top's pieces with
-sign-off's 770 windows is still not counted, since ``tests/drc_windows.py``
-cannot place the top's sign-off windows. A locator that takes the window
+here drew the same 76 windows. ``tests/drc_windows.py`` still cannot place
+the top's sign-off windows, so its union count does not run at the top; the
+pieces alone cover every window there. A locator that takes the window
 whose halo holds every small shape was tried on the slice's run and failed
 there too: the shapes of some windows reach beyond any one window's halo, so
 the check keeps its present method.
@@ -232,7 +235,8 @@ Not run or not met
 ------------------
 
 - The flow's deck on the spine's other 56 pieces (550 of its 990 windows).
-- The union of the top's windows with sign-off's.
+- The union count of the top's windows with sign-off's (the pieces alone
+  cover them all).
 - The 67 markers of M5.S.5 and V5.M6.AUX.2 over the slice's bank outlines,
   stock rules, as in runs 15 and 18 (the slice layout is unchanged).
 - Three mutants survive at the top; the bars pass.

@@ -57,7 +57,7 @@ runs (slice and top, `runs/signoff.csv`), unless the row names another run.
 | cells | about 206,000 in all | 342,629 synthesized over all levels (a slice of 40,503 and a top of 18,605) | whole sign-off runs |
 | mutants | 26 of 30, 14 of 20 in control logic | slice 27 of 30 and 19 of 20 with the slice bench, 26 of 30 and 18 of 20 by the top-level bench alone (release run); top 27 of 30 and 20 of 20 | whole sign-off runs, slice release run |
 | bench time | 40 s aim for all runs of a level | slice 22.5 s, top 19.7 s, with the frame-end run and other runs on the same cores | whole sign-off runs |
-| DRC windows | the slice's: 90% judged at least once | slice 378 of 378 (100%) by the flow's deck in pieces and sign-off together, 76 (20.1%) by sign-off alone; top 3,300 of 3,850 (85.7%) by the flow's deck on this layout (every window beside the spine and 440 of the 990 on it, 28 of the spine's 84 pieces), 770 by sign-off's whole run, their union not counted; no marker beyond a stock block's | `runs/19-register-port.rst`, `runs/18-slice-drc-windows.csv` |
+| DRC windows | the slice's: 90% judged at least once | slice 378 of 378 (100%) by the flow's deck in pieces and sign-off together, 76 (20.1%) by sign-off alone; top 3,850 of 3,850 (100%) by the flow's deck on this layout (2,860 windows beside the spine and 990 on it, in 308 pieces), 770 by sign-off's whole run; no marker beyond a stock block's | `runs/19-register-port.rst`, `runs/18-slice-drc-windows.csv` |
 | sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks) | whole sign-off runs |
 | release bars | `signoff run --release` passes | slice SIGNOFF PASS, 30 checks (mutants 26 of 30 and 18 of 20, coverage 99.4% and 99.0%, by the top-level bench alone); top SIGNOFF PASS, 31 checks (mutants 27 of 30 and 20 of 20, coverage 99.3% and 98.8%, DRC with no judged marker), both with the record check | release runs, `runs/19-register-port.rst` |
 
@@ -82,8 +82,8 @@ review, A1 to A5); a directed run that loads every vertex that it reads; a
 check of common path pessimism removal in every session that repairs or
 reports timing; bank vias whose M4 pads are legal without the banks' layout,
 so that the top's DRC passes; every flop of both levels on a scan chain; the
-flow's DRC deck over every window of the slice; the register port's handshake
-around `rst_n`, with a bench run (`+test=register_resets`) that fails on the
+flow's DRC deck over every window of the slice and the top; the register
+port's handshake around `rst_n`, with a bench run (`+test=register_resets`) that fails on the
 RTL before the change; the documents' answers on the register port's bounds,
 the fabric request, the drain, `SPAN_ERR` and the prefetch box.
 
@@ -96,10 +96,10 @@ clear).
 
 Known weaknesses: equivalence and the rtl check compare with `scan_en` at 0
 only, and 448 of the slice's 44,669 compare points rest on random simulation;
-sign-off's DRC judges a fifth of a die's windows a run, and at the top the
-flow's deck has judged the 2,860 windows beside the spine but only 440 of
-the 990 on it (28 of its 84 pieces), and the window count
-cannot place the top's sign-off windows, so the union there is not counted;
+sign-off's DRC judges a fifth of a die's windows a run, so at both levels
+the flow's own deck in pieces stands in for the rest, and the window count
+cannot place the top's sign-off windows, so the top's union with them is not
+counted;
 over the banks the flow's deck still finds 67 markers of two stock rules,
 M5.S.5 and V5.M6.AUX.2, which sign-off excuses and which were not taken up;
 `rst_n` can clear `csr_ack` within the cycle in which it rose, and that access
