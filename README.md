@@ -26,8 +26,8 @@ specification, RTL freeze), apart from the later fixes named there, the latest
 being the register port's handshake (0c6e378): `csr_ack` is cleared at the
 assertion of either reset, an access whose `csr_ack` had not risen is done
 once after the release on the reset state, and one already acknowledged is
-complete. The change was laid out again from synthesis, with no ECO; no ECO
-script of an earlier layout is left in the tree. Both levels' whole sign-off
+complete. The change was laid out again from synthesis, so no ECO script or
+patch was written for it. Both levels' whole sign-off
 runs are SIGNOFF PASS, the top's DRC judging no marker, and all 15 steps of
 the build pass, flat timing in all eight contexts among them. Both levels' release runs
 (`signoff run --release`) on this build are SIGNOFF PASS as well.
