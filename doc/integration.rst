@@ -198,7 +198,8 @@ reset            minimum low        clears
 ===============  =================  ================================================
 
 During ``rst_n`` the block holds ``fab_rsp_ready``, ``fab_req_valid``,
-``pix_l_valid``, ``pix_r_valid`` and ``csr_ack`` low. After each release of
+``pix_l_valid`` and ``pix_r_valid`` low, and ``csr_ack`` low from the first
+``reg_clk`` edge after the assertion. After each release of
 ``rst_n`` it keeps ``fab_req_valid`` at 0 and accepts and discards every
 response beat until the drain ends, 1,024 to 1,030 ``clk`` cycles after the
 release (``STATUS.DRAIN`` is 1 until then), so a read that was in flight before
@@ -211,13 +212,8 @@ Programming
 -----------
 
 Registers are reached through the 4-phase handshake on ``reg_clk``
-(Skoll-WARP interface specification, Register port). An access counts as
-acknowledged from the edge at which ``csr_ack`` rises, and ``rst_n`` clears
-``csr_ack`` at once, so a requester that takes ``csr_ack`` only at the next
-edge can miss an acknowledge that ``rst_n`` cuts within that cycle and wait
-for it for ever. Such a requester should not start register accesses while
-``rst_n`` may be asserted. After reset, software programs a frame in this
-order:
+(Skoll-WARP interface specification, Register port). After reset, software
+programs a frame in this order:
 
 1. ``BASE_L_LO``, ``BASE_L_HI``, ``BASE_R_LO`` and ``BASE_R_HI``, the two
    source frame bases (32-byte aligned).

@@ -89,9 +89,8 @@ the access is done, with ``csr_rdata`` valid for a read. The requester then
 lowers ``csr_req``, and the block lowers ``csr_ack``. A new request may start
 once ``csr_ack`` is 0. The port is registered on ``reg_clk`` before it crosses.
 ``csr_ack`` rises within 7 ``reg_clk`` cycles of ``csr_req`` rising, and falls
-within 7 cycles of its fall. An access is acknowledged at the rising edge of
-``reg_clk`` at which ``csr_ack`` rises, even where ``rst_n`` clears it before
-the next edge (see Where requests meet).
+within 7 cycles of its fall. An access is acknowledged when ``csr_ack`` is 1
+at a rising edge of ``reg_clk``.
 
 Registers
 ---------
@@ -242,11 +241,14 @@ register write during a frame                      bases take effect at the next
 base write in the cycle of frame start             the frame uses the old base
 STATUS write-1-to-clear in the cycle of a new      the bit stays set
 error
-``rst_n`` during a register handshake              ``csr_ack`` is 0 from the assertion; an access
+``rst_n`` during a register handshake              ``csr_ack`` does not rise after the assertion,
+                                                   and is 0 from the first ``reg_clk`` edge after
+                                                   it until the access is done again; an access
                                                    whose ``csr_ack`` has not risen is done after
                                                    release on the reset register state and
-                                                   acknowledged once; one whose ``csr_ack`` has risen
-                                                   is complete, neither done nor acknowledged again
+                                                   acknowledged once; one whose ``csr_ack`` has
+                                                   risen is complete, neither done nor
+                                                   acknowledged again
 ``reg_rst_n`` during a register handshake          ``csr_ack`` falls; the ``clk`` side finishes its
                                                    half; a write that was already done stays done;
                                                    ``csr_req`` must be 0 while ``reg_rst_n`` is

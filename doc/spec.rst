@@ -488,15 +488,16 @@ uses a synchronous reset, because ASAP7 scan flops have no asynchronous reset.
 
 ``rst_n`` alone resets the spine's ``clk`` side and every slice, drops every
 outstanding fabric read and starts the drain. It holds ``fab_rsp_ready``,
-``fab_req_valid``, ``pix_l_valid``, ``pix_r_valid`` and ``csr_ack`` low until
-the logic behind them is out of reset. Registers return to their reset values
+``fab_req_valid``, ``pix_l_valid`` and ``pix_r_valid`` low from the assertion,
+and ``csr_ack`` low from the first ``reg_clk`` edge after it, until the logic
+behind them is out of reset. Registers return to their reset values
 (``CTRL.ENABLE`` is 0), so no frame runs until software enables one again.
 
-An access whose ``csr_ack`` has not risen when ``rst_n`` is asserted is done
-after release on the reset register state and acknowledged once. One that is
-already acknowledged is complete, also where the reset clears ``csr_ack`` in the
-cycle in which it rose. It is neither done nor acknowledged again, and
-``csr_ack`` is 0 from the assertion.
+``csr_ack`` does not rise after the assertion of ``rst_n``, and is 0 from the
+first ``reg_clk`` edge after it until the access is done again. An access whose
+``csr_ack`` has not risen is done after release on the reset register state and
+acknowledged once. One whose ``csr_ack`` has risen is complete, neither done
+nor acknowledged again.
 
 ``reg_rst_n`` alone resets the register port side of the register block:
 ``csr_ack`` falls and ``csr_rdata`` clears. The ``clk`` side ends its half of a
@@ -510,8 +511,9 @@ reset           minimum         derivation
                 cycles          reset pipe and the slice's own input register,
                                 and 3 ``reg_clk`` cycles (33 ``clk`` cycles) for
                                 an acknowledge given before the reset to leave
-                                the acknowledge synchronizer before the clear
-                                of ``csr_ack`` is released
+                                the acknowledge synchronizer, and the request
+                                of an acknowledged access to fall, before
+                                ``csr_ack`` may rise again
 ``reg_rst_n``   4 ``reg_clk``   2 synchronizer stages and the acknowledge
                 cycles          synchronizer's 2 stages
 ==============  ==============  =============================================

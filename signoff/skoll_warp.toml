@@ -76,13 +76,13 @@ reason = "request and acknowledge of the register port handshake, each through a
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.port_write", "u_csr.port_addr", "u_csr.port_wdata", "u_csr.read_data"]
-reason = "the port registers load only as an access starts, after the synchronized acknowledge of the last one has fallen, and hold until the next start, which waits until csr_ack of this one has been seen; the clk side loads them only under the synchronized request, and a clk side reset keeps the request high until the access is done again; read_data changes only as the clk side does an access, and the port side takes it only on that access's synchronized acknowledge"
+reason = "the port registers load only as an access starts, after the synchronized acknowledge of the last one has fallen, and hold until the next start, which waits until csr_ack of this one has been 1 at a reg_clk edge; the clk side loads them only under the synchronized request, and a clk side reset that stops csr_ack from rising keeps the request high until the access is done again; read_data changes only as the clk side does an access, and the port side takes it only on that access's synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "outside resets, asserted asynchronously and released through reset_sync"
+reason = "outside resets, asserted asynchronously and released through reset_sync; on reg_clk, rst_n reaches only u_ack_rst_sync, whose output csr_ack alone samples, to stop it rising from the first edge after the assertion; the port's record of an answered access follows csr_ack's own value at the next edge, so an assertion near an edge cannot part the two"
 
 [[crossing]]
 scheme = "other"

@@ -14,6 +14,9 @@ module skoll_warp_tb;
   int reg_half_ps = 5000;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
+  logic edge_ack = 1'b0;
+  logic [31:0] edge_rdata = '0;
+  real reg_rise_time = 0.0;
 
   // DUT PORTS
   logic         rst_n = 1'b0;
@@ -145,7 +148,14 @@ module skoll_warp_tb;
       end
       begin
         #3217ps;
+
+        // The register port's outputs are taken here, just before reg_clk rises, so that whatever the edge wakes
+        // reads the value that a flop on reg_clk takes. That holds in any order of the edge's processes, also in a
+        // netlist, where the clock reaches the design's flops through buffers.
         forever begin
+          edge_ack = csr_ack;
+          edge_rdata = csr_rdata;
+          reg_rise_time = $realtime;
           reg_clk = 1'b1;
           #(reg_half_ps * 1ps);
           reg_clk = 1'b0;
@@ -156,7 +166,8 @@ module skoll_warp_tb;
   end
 
   // WATCHDOG
-  // The bench samples the design's outputs and drives its inputs at falling edges, where the outputs are settled.
+  // The bench drives the design's inputs at falling edges and samples the clk side's outputs there, where they are
+  // settled. The register port is read at rising edges of reg_clk, as its requester would.
   always @(negedge clk) begin
     cycle++;
     if (cycle > cycle_limit)
@@ -191,8 +202,8 @@ module skoll_warp_tb;
   end
 
   // REGISTER PORT MONITOR
-  // The driver opens a transfer before it raises csr_req and closes it once it has seen csr_ack fall. The
-  // register reset test drives csr_req without transfers, so its own monitor takes over the acknowledges.
+  // The driver opens a transfer before it raises csr_req and closes it once a rising edge has seen csr_ack at 0.
+  // The register reset test drives csr_req without transfers, so its own monitor takes over the acknowledges.
   bit transfer_open = 1'b0;
   int transfer_acks = 0;
   int transfer_cycles = 0;
@@ -206,79 +217,83 @@ module skoll_warp_tb;
         fail($sformatf("reg_rst_n low for %0d cycles: csr_ack %b csr_rdata %h", reg_reset_low_cycles, csr_ack, csr_rdata));
     end else begin
       reg_reset_low_cycles = 0;
-      if (csr_ack && !monitor_ack && !port_watch) begin
-        if (!transfer_open)
-          fail("csr_ack rose with no request");
-        transfer_acks++;
-        if (transfer_acks > 1)
-          fail($sformatf("request to %h acknowledged %0d times", csr_addr, transfer_acks));
-      end
     end
-    monitor_ack = csr_ack;
+  end
+
+  // acknowledges
+  always @(posedge reg_clk) begin
+    if (reg_rst_n && edge_ack && !monitor_ack && !port_watch) begin
+      if (!transfer_open)
+        fail("csr_ack rose with no request");
+      transfer_acks++;
+      if (transfer_acks > 1)
+        fail($sformatf("request to %h acknowledged %0d times", csr_addr, transfer_acks));
+    end
+    monitor_ack = edge_ack;
   end
 
   // REGISTER PORT DRIVER
-  // An aligned access starts at once, at the falling edge at which reg_rst_n was released. So does an access that
-  // follows the last one in the same time step, since it stands at the falling edge that saw csr_ack fall.
+  // csr_req and the request fields change at falling edges of reg_clk, and csr_ack and csr_rdata are read as the
+  // rising edges take them. An aligned access starts at once, at the falling edge at which reg_rst_n was released.
+  // So does an access that follows the last one in the same time step, since the last one ends at a falling edge.
   real driver_end_time = -1.0;
-  bit driver_acked = 1'b0;
-  real driver_ack_time = 0.0;
-
-  // The acknowledge is taken from the rise of csr_ack rather than from the level at the next falling edge,
-  // because rst_n can clear csr_ack within the cycle in which it rose.
-  always @(posedge csr_ack) begin
-    if (transfer_open && !driver_acked) begin
-      driver_acked = 1'b1;
-      driver_ack_time = $realtime;
-    end
-  end
 
   task automatic csr_access(input bit write, input logic [11:0] address, input logic [31:0] wdata, input bit aligned,
                             output logic [31:0] rdata, output bit aborted, output real ack_time);
     int waited;
+    real raise_time;
     rdata = '0;
     aborted = 1'b0;
     ack_time = 0.0;
     if (!aligned && $realtime != driver_end_time)
       @(negedge reg_clk);
     waited = 0;
-    while (!reg_rst_n || csr_ack) begin
+    while (!reg_rst_n || edge_ack) begin
       @(negedge reg_clk);
       waited++;
       if (waited > ACK_PATIENCE)
         fail($sformatf("csr_ack still high %0d reg_clk cycles after the last access", waited));
     end
+
+    // request
     transfer_open = 1'b1;
     transfer_acks = 0;
     transfer_cycles = 0;
-    driver_acked = 1'b0;
     csr_addr = address;
     csr_write = write;
     csr_wdata = wdata;
     csr_req = 1'b1;
+    raise_time = $realtime;
+
+    // acknowledge
     waited = 0;
     do begin
-      @(negedge reg_clk);
+      @(posedge reg_clk);
       waited++;
       transfer_cycles++;
       if (waited > ACK_PATIENCE)
-        fail($sformatf("no csr_ack for %s of %h after %0d reg_clk cycles", write ? "write" : "read", address, waited));
-    end while (!driver_acked && reg_rst_n);
+        fail($sformatf("no csr_ack at a rising edge of reg_clk for the %s of %h in %0d cycles from %0.3f ns",
+                       write ? "write" : "read", address, ACK_PATIENCE, raise_time));
+    end while (!edge_ack && reg_rst_n);
     if (!reg_rst_n) begin
       aborted = 1'b1;
       return;
     end
-    rdata = csr_rdata;
-    ack_time = driver_ack_time;
+    rdata = edge_rdata;
+    ack_time = $realtime;
+
+    // release
+    @(negedge reg_clk);
     csr_req = 1'b0;
     waited = 0;
     do begin
-      @(negedge reg_clk);
+      @(posedge reg_clk);
       waited++;
       transfer_cycles++;
       if (waited > ACK_PATIENCE)
         fail($sformatf("csr_ack still high %0d reg_clk cycles after the request fell", waited));
-    end while (csr_ack && reg_rst_n);
+    end while (edge_ack && reg_rst_n);
+    @(negedge reg_clk);
     transfer_open = 1'b0;
     if (!reg_rst_n)
       aborted = 1'b1;
@@ -1439,27 +1454,29 @@ module skoll_warp_tb;
   endtask
 
   // TEST: REGISTER PORT AND RST_N
-  // rst_n alone meets register accesses at every point of the handshake, with reg_clk at 10 ns. An access counts
-  // as acknowledged from the rising edge of reg_clk at which csr_ack rises, even where rst_n clears csr_ack
-  // before the next falling edge. One acknowledged before rst_n falls is complete, so the reset clears what it
-  // wrote and it is not answered again. Any other access must be done once after the release, on the reset
-  // state, and answered once.
+  // rst_n alone meets register accesses at every point of the handshake, with reg_clk at 10 ns. An access is
+  // acknowledged at the first rising edge of reg_clk that sees csr_ack at 1. A csr_ack that has risen is still 1 at
+  // the next rising edge, so an access whose csr_ack rose before rst_n fell is complete: the reset clears what it
+  // wrote and it is not answered again. From the first rising edge after rst_n falls, csr_ack is 0 until the clk
+  // side is back and has answered. Any access whose csr_ack had not risen when rst_n fell must be done once after
+  // the release, on the reset state, and answered once.
   localparam int PORT_BOUND = 7;               // reg_clk cycles from a csr_req edge to the csr_ack edge
   localparam int PORT_PATIENCE = 40;           // reg_clk cycles that a requester waits for csr_ack
   localparam int PORT_LONGEST_RESET = 80;
   localparam int SWEEP_FIRST_PS = 300;
   localparam int SWEEP_STEP_PS = 900;
+  localparam int AFTER_FIRST_PS = 100;
   localparam int HOLD_LONGEST = 10;
   localparam logic [31:0] BASE_MASK = 32'hFFFF_FFE0;
   localparam logic [31:0] VERTEX_MASK = 32'h00FF_FFFF;
-  localparam int HOLD_FIXED = 0;               // csr_req held a fixed count of cycles after csr_ack
-  localparam int HOLD_WATCH = 1;               // as HOLD_FIXED, but the hold ends when csr_ack falls
+  localparam int HOLD_FIXED = 0;               // csr_req held a fixed count of cycles after the acknowledge
+  localparam int HOLD_WATCH = 1;               // as HOLD_FIXED, but the hold ends at an edge that sees csr_ack at 0
   localparam int HOLD_RELEASE = 2;             // csr_req held until the first falling edge after rst_n rises
 
   string port_part = "";
   string port_case = "";
   string port_faults = "";
-  bit [5:0] port_noted = '0;
+  bit [7:0] port_noted = '0;
 
   function automatic void port_fault(string what);
     port_faults = port_faults == "" ? what : {port_faults, "; ", what};
@@ -1486,40 +1503,43 @@ module skoll_warp_tb;
   endfunction
 
   // RULE MONITOR
-  // Each rise of csr_ack is taken at the instant it happens, since rst_n can clear csr_ack within the cycle in
-  // which it rose, before any later sampling edge. csr_req is taken at the rising edge of reg_clk, as the design
-  // registers it. The bounds count falling edges and apply only to edges two reg_clk cycles or more clear of rst_n.
-  logic port_req_seen = 1'b0;
-  logic port_req_last = 1'b0;
-  real reg_rise_time = 0.0;
+  // Each rise of csr_ack is taken at the instant it happens, so that one that is gone again by the next rising
+  // edge of reg_clk is still seen. The rest is judged at rising edges, on the values taken just before them. The
+  // bounds apply only to edges two reg_clk cycles or more clear of rst_n.
   longint port_edges = 0;
   longint port_low_edge = -16;
-  longint rise_edge = 0;
-  longint fall_edge = 0;
+  longint request_rise_edge = 0;
+  longint request_fall_edge = 0;
+  logic port_req_last = 1'b0;
+  logic port_ack_last = 1'b0;
   bit rise_pending = 1'b0;
   bit fall_pending = 1'b0;
-  int ack_rises = 0;
-  int rises_counted = 0;
+  bit reset_fell = 1'b0;                       // rst_n asserted since the last rising edge of reg_clk
+  bit ack_barred = 1'b0;                       // csr_ack must be 0 until it rises after the release
+  bit rise_open = 1'b0;
+  real ack_rise_time = 0.0;
+  int port_acks = 0;                           // acknowledges, as rising edges see them
   int period_acks = 0;                         // rises of csr_ack since csr_req last rose
   int rise_worst = 0;
   int fall_worst = 0;
   int bound_rises = 0;
   int bound_falls = 0;
 
-  always @(posedge reg_clk) begin
-    port_req_seen = csr_req;
-    reg_rise_time = $realtime;
-  end
-
   always @(posedge csr_req)
     period_acks = 0;
 
-  // acknowledges
+  always @(negedge rst_n)
+    reset_fell = 1'b1;
+
+  // rises
   always @(posedge csr_ack) begin
     if (port_watch) begin
-      ack_rises++;
+      rise_open = 1'b1;
+      ack_rise_time = $realtime;
       if (!rst_n)
         port_note(0, "csr_ack rose while rst_n is asserted");
+      else
+        ack_barred = 1'b0;
       if (!reg_clk || $realtime != reg_rise_time)
         port_note(5, "csr_ack rose away from a rising edge of reg_clk");
       if (!csr_req) begin
@@ -1532,76 +1552,84 @@ module skoll_warp_tb;
     end
   end
 
-  // The clear follows rst_n through the design's reset logic within the same time step, so it is checked 1 ps on.
-  always @(negedge rst_n) begin
-    if (port_watch) begin
-      #1ps;
-      if (csr_ack !== 1'b0)
-        port_note(0, "csr_ack still 1 after rst_n fell");
-    end
-  end
-
-  always @(negedge reg_clk) begin
+  always @(posedge reg_clk) begin
     if (port_watch) begin
       port_edges++;
-      if (!rst_n)
+      if (reset_fell || !rst_n)
         port_low_edge = port_edges;
-      if (csr_ack && !rst_n)
-        port_note(0, "csr_ack 1 while rst_n is asserted");
 
-      // csr_req edges, driven at the falling edge before
-      if (port_req_seen && !port_req_last) begin
-        rise_edge = port_edges - 1;
-        rise_pending = 1'b1;
-      end
-      if (!port_req_seen && port_req_last) begin
-        fall_edge = port_edges - 1;
-        fall_pending = 1'b1;
+      // held to the next edge
+      if (rise_open && ack_rise_time < $realtime) begin
+        if (!edge_ack)
+          port_note(6, $sformatf("csr_ack rose at %0.3f ns and was 0 at the next rising edge of reg_clk", ack_rise_time));
+        rise_open = 1'b0;
       end
 
-      // csr_ack edges
-      if (ack_rises != rises_counted) begin
-        if (rise_pending && port_low_edge < rise_edge - 2) begin
-          rise_worst = port_edges - rise_edge > rise_worst ? int'(port_edges - rise_edge) : rise_worst;
+      // cleared from the first edge after rst_n falls
+      if (ack_barred && edge_ack)
+        port_note(7, "csr_ack 1 at a rising edge of reg_clk after the first one after rst_n fell");
+      if (reset_fell)
+        ack_barred = 1'b1;
+
+      // acknowledges and their bounds
+      if (edge_ack && !port_ack_last) begin
+        port_acks++;
+        if (rise_pending && port_low_edge < request_rise_edge - 2) begin
+          rise_worst = port_edges - request_rise_edge > rise_worst ? int'(port_edges - request_rise_edge) : rise_worst;
           bound_rises++;
         end
         rise_pending = 1'b0;
-        rises_counted = ack_rises;
       end
-      if (fall_pending && !csr_ack) begin
-        if (port_low_edge < fall_edge - 2) begin
-          fall_worst = port_edges - fall_edge > fall_worst ? int'(port_edges - fall_edge) : fall_worst;
+      if (!edge_ack && fall_pending) begin
+        if (port_low_edge < request_fall_edge - 2) begin
+          fall_worst = port_edges - request_fall_edge > fall_worst ? int'(port_edges - request_fall_edge) : fall_worst;
           bound_falls++;
         end
         fall_pending = 1'b0;
       end
-
-      // bounds without a reset
-      if (rise_pending && port_low_edge < rise_edge - 2 && port_edges - rise_edge > PORT_BOUND) begin
-        port_note(3, $sformatf("no csr_ack %0d reg_clk cycles after csr_req rose", PORT_BOUND + 1));
+      if (rise_pending && port_low_edge < request_rise_edge - 2 && port_edges - request_rise_edge >= PORT_BOUND) begin
+        port_note(3, $sformatf("csr_ack still 0 at the rising edge of reg_clk %0d cycles after the one that took csr_req at 1",
+                               PORT_BOUND));
         rise_pending = 1'b0;
       end
-      if (fall_pending && port_low_edge < fall_edge - 2 && port_edges - fall_edge > PORT_BOUND) begin
-        port_note(4, $sformatf("csr_ack still 1 %0d reg_clk cycles after csr_req fell", PORT_BOUND + 1));
+      if (fall_pending && port_low_edge < request_fall_edge - 2 && port_edges - request_fall_edge >= PORT_BOUND) begin
+        port_note(4, $sformatf("csr_ack still 1 at the rising edge of reg_clk %0d cycles after the one that took csr_req at 0",
+                               PORT_BOUND));
         fall_pending = 1'b0;
       end
 
-      port_req_last = port_req_seen;
+      // csr_req, driven at the falling edge before
+      if (csr_req && !port_req_last) begin
+        request_rise_edge = port_edges;
+        rise_pending = 1'b1;
+      end
+      if (!csr_req && port_req_last) begin
+        request_fall_edge = port_edges;
+        fall_pending = 1'b1;
+      end
+      port_req_last = csr_req;
+      port_ack_last = edge_ack;
     end
+    reset_fell = 1'b0;
+  end
+
+  always @(negedge reg_clk) begin
+    if (port_watch && ack_barred && csr_ack)
+      port_note(7, "csr_ack 1 at a falling edge of reg_clk after the first rising edge after rst_n fell");
   end
 
   // REQUESTER
-  // A sequence is one or two accesses and an rst_n pulse timed from the first of them. The requester acts at
-  // falling edges of reg_clk and sets up the next access at the edge at which it lowers csr_req. It takes an
-  // access as acknowledged from the record of the rise of csr_ack, not from the level at its own edge.
+  // A sequence is one or two accesses and an rst_n pulse timed from the first of them. Like the driver, the
+  // requester drives at falling edges of reg_clk and reads the port as rising edges take it. It sets up the next
+  // access at the edge at which it lowers csr_req.
   int sequence_length = 1;
   bit sequence_write [2] = '{default: 1'b0};
   logic [11:0] sequence_address [2] = '{default: '0};
   logic [31:0] sequence_wdata [2] = '{default: '0};
   logic [31:0] sequence_rdata [2] = '{default: '0};
   bit sequence_acked [2] = '{default: 1'b0};
-  bit sequence_caught [2] = '{default: 1'b0};  // not acknowledged when rst_n fell
-  bit sequence_cut [2] = '{default: 1'b0};     // csr_ack cleared by rst_n before the next falling edge
+  bit sequence_caught [2] = '{default: 1'b0};  // csr_ack had not risen when rst_n fell
+  bit sequence_inside [2] = '{default: 1'b0};  // rst_n fell between the rise of csr_ack and the edge that saw it
   real sequence_raise_time [2] = '{default: 0.0};
   real sequence_ack_time [2] = '{default: 0.0};
   real sequence_end_time = 0.0;
@@ -1614,6 +1642,7 @@ module skoll_warp_tb;
   int reset_cycles = RESET_CYCLES;
   bit reset_go = 1'b0;
   bit reset_done = 1'b0;
+  real reset_fall_time = -1.0;
   real reset_rise_time = 0.0;
   bit port_pending = 1'b0;
   bit port_open = 1'b0;                         // csr_req high for an access of the sequence
@@ -1642,33 +1671,34 @@ module skoll_warp_tb;
     int waited;
     waited = 0;
     do begin
-      @(negedge reg_clk);
+      @(posedge reg_clk);
       waited++;
       if (waited > PORT_PATIENCE)
-        port_abort($sformatf("csr_ack not %b %0d reg_clk cycles after %s", level, PORT_PATIENCE, after));
-    end while (csr_ack !== level);
+        port_abort($sformatf("csr_ack not %b at a rising edge of reg_clk %0d cycles after %s", level, PORT_PATIENCE, after));
+    end while (edge_ack !== level);
+    @(negedge reg_clk);
   endtask
 
-  // acknowledge record
+  // rst_n timed from the rise of csr_ack for the first access
   always @(posedge csr_ack) begin
-    if (port_open && !sequence_acked[port_access]) begin
-      sequence_acked[port_access] = 1'b1;
-      sequence_ack_time[port_access] = $realtime;
-      if (port_access == 0 && reset_after_ack)
-        reset_go = 1'b1;
-    end
+    if (port_open && port_access == 0 && reset_after_ack)
+      reset_go = 1'b1;
   end
 
   task automatic port_wait_acked(int index);
     int waited;
     waited = 0;
     do begin
-      @(negedge reg_clk);
+      @(posedge reg_clk);
       waited++;
       if (waited > PORT_PATIENCE)
-        port_abort($sformatf("csr_ack did not rise %0d reg_clk cycles after csr_req rose for the %s", PORT_PATIENCE,
+        port_abort($sformatf("no csr_ack at a rising edge of reg_clk %0d cycles after csr_req rose for the %s", PORT_PATIENCE,
                              access_name(index)));
-    end while (!sequence_acked[index]);
+    end while (!edge_ack);
+    sequence_acked[index] = 1'b1;
+    sequence_ack_time[index] = $realtime;
+    sequence_rdata[index] = edge_rdata;
+    sequence_inside[index] = reset_fall_time > ack_rise_time && reset_fall_time < $realtime;
   endtask
 
   task automatic port_requests();
@@ -1691,16 +1721,13 @@ module skoll_warp_tb;
         reset_go = 1'b1;
       port_wait_acked(index);
 
-      // csr_rdata is taken here even where rst_n has cleared csr_ack, because only reg_rst_n clears csr_rdata.
-      sequence_rdata[index] = csr_rdata;
-      sequence_cut[index] = !csr_ack;
-
       // hold, then the next access at the edge that lowers csr_req
       if (hold_style == HOLD_RELEASE) begin
         wait (reset_done);
         @(negedge reg_clk);
       end else begin
-        for (int held = 0; held < hold_cycles && (hold_style == HOLD_FIXED || csr_ack); held++)
+        @(negedge reg_clk);
+        for (int held = 0; held < hold_cycles && (hold_style == HOLD_FIXED || edge_ack); held++)
           @(negedge reg_clk);
       end
       csr_req = 1'b0;
@@ -1715,18 +1742,24 @@ module skoll_warp_tb;
     sequence_end_time = $realtime;
   endtask
 
-  task automatic port_reset();
-    wait (reset_go);
-    #(reset_offset_ps * 1ps);
+  task automatic port_pulse();
+    reset_fall_time = $realtime;
     rst_n = 1'b0;
     frame_running = 1'b0;
     staged_known = 1'b0;
-    for (int index = 0; index < sequence_length; index++)
-      sequence_caught[index] = !sequence_acked[index];
     repeat (reset_cycles) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
     reset_rise_time = $realtime;
+  endtask
+
+  // csr_ack at 1 as rst_n falls has risen for the access that holds the port.
+  task automatic port_reset();
+    wait (reset_go);
+    #(reset_offset_ps * 1ps);
+    for (int index = 0; index < sequence_length; index++)
+      sequence_caught[index] = !sequence_acked[index] && !(csr_ack && port_access == index);
+    port_pulse();
     reset_done = 1'b1;
   endtask
 
@@ -1735,9 +1768,10 @@ module skoll_warp_tb;
       wait (port_pending);
       sequence_acked = '{default: 1'b0};
       sequence_caught = '{default: 1'b0};
-      sequence_cut = '{default: 1'b0};
+      sequence_inside = '{default: 1'b0};
       reset_go = 1'b0;
       reset_done = 1'b0;
+      reset_fall_time = -1.0;
       fork
         port_requests();
         if (reset_armed)
@@ -1903,15 +1937,90 @@ module skoll_warp_tb;
     $display("%s: MESH_ADDR 1", port_case);
   endtask
 
+  // rst_n at points across the reg_clk cycle after the rise of csr_ack, in accesses of the register driver: writes
+  // of CTRL.ENABLE and BASE_L_LO, a read of ID and a read of BASE_R_LO as written just before
+  localparam int AFTER_KINDS = 4;
+
+  task automatic port_after_ack();
+    int points;
+    int offset_ps;
+    int acks;
+    bit write;
+    bit aborted;
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] expected;
+    real ack_time;
+    real rise_time;
+    points = (2 * reg_half_ps - AFTER_FIRST_PS - 1) / SWEEP_STEP_PS + 2;
+    for (int point = 0; point < points; point++) begin
+      offset_ps = point < points - 1 ? AFTER_FIRST_PS + point * SWEEP_STEP_PS : 2 * reg_half_ps - AFTER_FIRST_PS;
+      for (int kind = 0; kind < AFTER_KINDS; kind++) begin
+        write = kind < 2;
+        address = kind == 0 ? REG_CTRL : kind == 1 ? REG_BASE_L_LO : kind == 2 ? REG_ID : REG_BASE_R_LO;
+        value = kind == 0 ? 32'h1 : fresh_base();
+        reset_offset_ps = offset_ps;
+        reset_cycles = random_range(random_state, RESET_CYCLES, PORT_LONGEST_RESET);
+        set_access(0, write, address, write ? value : 32'h0);
+        port_case = $sformatf("%s by the driver, %s", access_name(0), reset_label("csr_ack rose"));
+        if (kind == 3)
+          csr_write_word(REG_BASE_R_LO, value);
+
+        // The frame that ENABLE starts must fall in a drain, which holds back its tile requests until the reset.
+        if (kind == 0 && reset_high_cycles > DRAIN_CYCLES / 2)
+          pulse_rst(RESET_CYCLES);
+
+        acks = port_acks;
+        fork
+          csr_transfer(write, address, write ? value : 32'h0, data, aborted, ack_time);
+          begin
+            @(posedge csr_ack);
+            rise_time = $realtime;
+            #(reset_offset_ps * 1ps);
+            port_pulse();
+          end
+        join
+
+        // one acknowledge, at the edge after the rise
+        if (aborted)
+          port_fault("the access was cut with reg_rst_n high");
+        if (port_acks - acks != 1)
+          port_fault($sformatf("%0d acknowledges at rising edges of reg_clk, expected 1", port_acks - acks));
+        if ($rtoi((ack_time - rise_time) * 1000.0 + 0.5) != 2 * reg_half_ps)
+          port_fault($sformatf("csr_ack rose at %0.3f ns and the driver saw it at %0.3f ns, not at the next rising edge",
+                               rise_time, ack_time));
+        expected = kind == 2 ? ID_VALUE : value & BASE_MASK;
+        if (!write && data !== expected)
+          port_fault($sformatf("the %s gives %h, expected %h", access_name(0), data, expected));
+
+        // ID first, as in the sweep below, so that a late repeat of the access would answer it with other data
+        port_expect(REG_ID, ID_VALUE);
+        case (kind)
+          0: begin
+            port_expect(REG_CTRL, 32'h0);
+            port_expect(REG_STATUS, STATUS_DRAIN);
+          end
+          1: port_expect(REG_BASE_L_LO, 32'h0);
+          3: port_expect(REG_BASE_R_LO, 32'h0);
+          default: ;
+        endcase
+        port_close();
+      end
+    end
+    $display("after the acknowledge: rst_n at %0d points from %0.3f to %0.3f ns after csr_ack rose, in %0d kinds of access",
+             points, AFTER_FIRST_PS / 1000.0, (2 * reg_half_ps - AFTER_FIRST_PS) / 1000.0, AFTER_KINDS);
+  endtask
+
   // rst_n one step later at each point, from before csr_req is registered to after csr_ack falls
   task automatic port_sweep(int span_ps);
     int points;
     int caught;
-    int cut;
+    int window_points;
     logic [31:0] value;
     points = (span_ps - SWEEP_FIRST_PS) / SWEEP_STEP_PS + 2;
     caught = 0;
-    cut = 0;
+    window_points = 0;
     for (int point = 0; point < points; point++) begin
       value = fresh_base();
       arm_reset(SWEEP_FIRST_PS + point * SWEEP_STEP_PS, random_range(random_state, RESET_CYCLES, PORT_LONGEST_RESET), 1'b0);
@@ -1935,30 +2044,31 @@ module skoll_warp_tb;
       endcase
       port_close();
       caught += int'(sequence_caught[0]);
-      cut += int'(sequence_cut[0]);
+      window_points += int'(sequence_inside[0]);
     end
     if (caught == 0 || caught == points)
       fail($sformatf("sweep: rst_n caught %0d of %0d accesses, so it missed one side of the acknowledge", caught, points));
-    if (cut == 0)
-      fail($sformatf("sweep: rst_n cleared csr_ack within the cycle of its rise at none of %0d points", points));
-    $display("sweep: %0d points from %0.3f to %0.3f ns after csr_req rose, %0d caught and %0d acknowledged before rst_n",
+    if (window_points == 0)
+      fail($sformatf("sweep: rst_n fell in the cycle between the rise of csr_ack and the edge that saw it at none of %0d points",
+                     points));
+    $display("sweep: %0d points from %0.3f to %0.3f ns after csr_req rose, %0d caught and %0d with csr_ack risen before rst_n",
              points, SWEEP_FIRST_PS / 1000.0, (SWEEP_FIRST_PS + (points - 1) * SWEEP_STEP_PS) / 1000.0, caught,
              points - caught);
-    $display("sweep: csr_ack cleared by rst_n before the falling edge after its rise at %0d points", cut);
+    $display("sweep: rst_n fell between the rise of csr_ack and the next rising edge at %0d points", window_points);
   endtask
 
-  // Requesters that hold csr_req 0 to 10 cycles after csr_ack, one of which lowers it early when csr_ack falls,
-  // with a write of BASE_L_LO and the write of MESH_DATA3 set up behind it. At every other point rst_n falls
+  // Requesters that hold csr_req 0 to 10 cycles after the acknowledge, one of which lowers it early when csr_ack
+  // falls, with a write of BASE_L_LO and the write of MESH_DATA3 set up behind it. At every other point rst_n falls
   // in the hold of the first access, and at the rest anywhere in the two accesses.
   task automatic port_holds(int span_ps);
     int point;
-    int cut;
+    int window_points;
     bit in_hold;
     string reference;
     logic [31:0] value;
     logic [31:0] vertex;
     point = 0;
-    cut = 0;
+    window_points = 0;
     for (int hold = 0; hold <= HOLD_LONGEST; hold++) begin
       for (int style = HOLD_FIXED; style <= HOLD_WATCH; style++) begin
         value = fresh_base();
@@ -1973,28 +2083,30 @@ module skoll_warp_tb;
         reference = "csr_req rose";
         if (in_hold)
           reference = "csr_ack rose";
-        port_case = $sformatf("hold point %0d, csr_req held %0d cycles after csr_ack, %s", point, hold,
+        port_case = $sformatf("hold point %0d, csr_req held %0d cycles after the acknowledge, %s", point, hold,
                               reset_label(reference));
         if (style == HOLD_WATCH)
-          port_case = $sformatf("hold point %0d, csr_req held %0d cycles after csr_ack or until it falls, %s", point,
-                                hold, reset_label(reference));
+          port_case = $sformatf("hold point %0d, csr_req held %0d cycles after the acknowledge or until csr_ack falls, %s",
+                                point, hold, reset_label(reference));
         set_access(0, 1'b1, REG_BASE_L_LO, value);
         set_access(1, 1'b1, REG_MESH_DATA3, vertex);
         port_run(style, hold, 0);
         port_expect(REG_BASE_L_LO, sequence_caught[0] ? value & BASE_MASK : 32'h0);
         port_expect(REG_MESH_ADDR, sequence_caught[1] ? 32'd1 : 32'd0);
         port_close();
-        cut += int'(sequence_cut[0]);
+        window_points += int'(sequence_inside[0]);
         point++;
       end
     end
-    $display("holds: %0d points, csr_req held 0 to %0d cycles after csr_ack", point, HOLD_LONGEST);
-    $display("holds: csr_ack cleared by rst_n before the falling edge after its rise at %0d points", cut);
+    $display("holds: %0d points, csr_req held 0 to %0d cycles after the acknowledge", point, HOLD_LONGEST);
+    $display("holds: rst_n fell between the rise of csr_ack and the next rising edge at %0d points", window_points);
   endtask
 
   task automatic test_register_resets();
     int span_ps;
     void'($value$plusargs("case=%s", port_part));
+    if (!$value$plusargs("cycles=%d", cycle_limit))
+      cycle_limit = 110000;
     start_bench(64, 6);
     port_watch = 1'b1;
 
@@ -2004,8 +2116,10 @@ module skoll_warp_tb;
     port_run(HOLD_FIXED, 0, 0);
     port_close();
     span_ps = $rtoi((sequence_end_time - sequence_raise_time[0]) * 1000.0 + 0.5);
-    $display("an access takes %0.3f ns from the rise of csr_req to the fall of csr_ack", span_ps / 1000.0);
+    $display("an access takes %0.3f ns from the rise of csr_req to the falling edge after csr_ack is seen at 0", span_ps / 1000.0);
 
+    if (port_runs("after_ack"))
+      port_after_ack();
     if (port_runs("caught_read"))
       port_caught_read();
     if (port_runs("caught_write"))
@@ -2024,7 +2138,7 @@ module skoll_warp_tb;
     if (bound_rises == 0 || bound_falls == 0)
       port_fault($sformatf("%0d rises and %0d falls of csr_req without a reset, too few to bound csr_ack", bound_rises, bound_falls));
     port_close();
-    $display("csr_ack rose at most %0d and fell at most %0d reg_clk cycles after csr_req in %0d accesses without a reset",
+    $display("csr_ack seen at 1 at most %0d and at 0 at most %0d reg_clk cycles after the edge that took csr_req, in %0d accesses",
              rise_worst, fall_worst, bound_rises);
   endtask
 

@@ -81,14 +81,11 @@ module skoll_warp (
   reset_sync u_port_rst_sync (.clk(clk), .rst_in_n(rst_n), .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in_clk), .rst_out_n(rst_port_n));
   reset_sync u_pix_rst_sync  (.clk(clk), .rst_in_n(rst_n), .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in_clk), .rst_out_n(rst_pix_n));
 
-  // csr_ack is cleared as soon as either reset is asserted, so that no
-  // access is acknowledged while the logic behind it is in reset.
-  logic ack_reset_n;
-  logic ack_clear_n;
+  // rst_n seen on reg_clk, asserted at once, so that csr_ack rises at no edge
+  // after the assertion of rst_n.
+  logic clk_side_up;
 
-  assign ack_reset_n = rst_n && reg_rst_n;
-
-  reset_sync u_ack_rst_sync (.clk(reg_clk), .rst_in_n(ack_reset_n), .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in_reg), .rst_out_n(ack_clear_n));
+  reset_sync u_ack_rst_sync (.clk(reg_clk), .rst_in_n(rst_n), .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in_reg), .rst_out_n(clk_side_up));
 
   // Three stages to every slice rst_n pin: north end, mid-spine, slice row.
   spine_pipe u_rst_pipe_n    (.clk(clk), .rst_n(1'b1), .scan_en(scan_en), .d(rst_sync_n), .q(rst_north_n));
@@ -418,7 +415,7 @@ module skoll_warp (
   spine_csr #(.TILE_ENTRIES(TILE_ENTRIES)) u_csr (
     .reg_clk           (reg_clk),
     .reg_rst_n         (reg_rst_sync_n),
-    .ack_clear_n       (ack_clear_n),
+    .clk_side_up       (clk_side_up),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in_reg),

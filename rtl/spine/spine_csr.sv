@@ -4,7 +4,7 @@ module spine_csr #(
 ) (
   input  logic         reg_clk,
   input  logic         reg_rst_n,
-  input  logic         ack_clear_n,    // either reset, asserted at once
+  input  logic         clk_side_up,    // rst_n on reg_clk, asserted at once
   input  logic         test_mode,
   input  logic         scan_en,
   input  logic         scan_in,
@@ -56,24 +56,25 @@ module spine_csr #(
   // PORT REGISTERS, REG_CLK SIDE
   // An access starts when the port is idle and the clk side has ended its
   // half of the last one. Address, write and data are taken only then, and
-  // port_req stays high until csr_ack rises, so they are held for as long as
-  // the clk side may load them. A reset that holds csr_ack clear leaves
-  // port_req high, and the clk side does the access again after its release.
+  // port_req stays high until csr_ack has been 1 at an edge, so they are held
+  // for as long as the clk side may load them. A clk side reset that stops
+  // csr_ack from rising leaves port_req high, and the clk side does the
+  // access again after its release.
   logic        port_req;
   logic        port_write;
   logic [11:0] port_addr;
   logic [31:0] port_wdata;
   logic        ack_seen;
-  logic        acked;          // csr_ack has risen for this csr_req
+  logic        acked;          // csr_ack has been 1 for this csr_req
   logic        port_start;
   logic        port_answer;
-  logic        ack_rise;
   logic        ack_next;
 
   assign port_start = csr_req && !port_req && !acked && !ack_seen;
   assign port_answer = port_req && ack_seen && !csr_ack;
-  assign ack_rise = port_answer && ack_clear_n;
 
+  // The record follows csr_ack's own value, one edge later, because a reset
+  // asserted near the edge may leave csr_ack at either value.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       port_req <= 1'b0;
@@ -81,9 +82,9 @@ module spine_csr #(
     end else begin
       if (port_start)
         port_req <= 1'b1;
-      else if (ack_rise)
+      else if (csr_ack)
         port_req <= 1'b0;
-      acked <= csr_req && (acked || ack_rise);
+      acked <= csr_req && (acked || csr_ack);
     end
   end
 
@@ -138,22 +139,22 @@ module spine_csr #(
   assign unused_byte_offset = ^port_addr[1:0];
 
   // HANDSHAKE, REG_CLK SIDE
-  // csr_ack is cleared as soon as either reset is asserted. It is set only
-  // by an acknowledge that the clk side gave after seeing port_req, which
-  // the acknowledge synchronizer shows once the clear is released: rst_n
-  // holds the clear for at least its minimum length plus two reg_clk edges,
-  // and an acknowledge from before the reset leaves the synchronizer sooner.
+  // rst_n stops csr_ack from rising and lowers it at the next edge, but never
+  // clears it between edges, so a requester on reg_clk always sees an
+  // acknowledge that rose. clk_side_up is released two reg_clk edges after
+  // rst_n, and an acknowledge from before the reset has left the synchronizer
+  // by then, because rst_n is held for at least its minimum length.
   sync_2ff u_ack_sync (
     .clk (reg_clk),
     .d   (ack_clk),
     .q   (ack_seen)
   );
 
-  assign ack_next = port_answer || (csr_ack && csr_req);
+  assign ack_next = clk_side_up && (port_answer || (csr_ack && csr_req));
 
   scan_clear_dff u_ack_port (
     .clk       (reg_clk),
-    .clear_n   (ack_clear_n),
+    .clear_n   (reg_rst_n),
     .test_mode (test_mode),
     .scan_en   (scan_en),
     .scan_in   (scan_in),

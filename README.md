@@ -102,13 +102,9 @@ cannot place the top's sign-off windows, so the top's union with them is not
 counted;
 over the banks the flow's deck still finds 67 markers of two stock rules,
 M5.S.5 and V5.M6.AUX.2, which sign-off excuses and which were not taken up;
-`rst_n` can clear `csr_ack` within the cycle in which it rose, and that access
-counts as acknowledged, so a requester that samples `csr_ack` only at the next
-edge misses the acknowledge and waits for it (Skoll-WARP integration notes,
-Programming); the bench's shared register monitor samples `csr_ack` at falling
-edges and so would miss a repeated acknowledge after such a cut, which only
-the `register_resets` run checks, and a repeated access shows there only in
-the data read back; the memories' timing views are
+the `register_resets` run judges that an acknowledge after a release of
+`rst_n` answers an access done after it by the data read back, not by its
+time; the memories' timing views are
 typical only and their power is the specification's estimate; the top-level
 bench cannot reach band 12 (vertex credits, cell-row change) within its time
 budget, which only the frame-end run (about an hour, outside CI) does; the
