@@ -721,11 +721,13 @@ the clear gate beside each flop and the synchronizers' bypass mux) are kept
 by synthesis, which otherwise shared them across the spine or gave the mux a
 consensus term of the raw reset. The slice RTL is unchanged.
 
-Commit 0c6e378 changes the register port's handshake to meet the rule of
-Resets around ``rst_n``. The port registers load only as an access starts,
-the request to the ``clk`` side stays high until ``csr_ack`` rises, and
-``csr_ack`` comes from a flop that either reset clears at once, through a
-fifth reset synchronizer on ``reg_clk``. The slice RTL is unchanged.
+Commits 0c6e378 and 3ed0c4c change the register port's handshake to meet the
+rule of Resets around ``rst_n``. The port registers load only as an access
+starts, and the request to the ``clk`` side stays high until ``csr_ack`` has
+been 1 at a ``reg_clk`` edge. ``csr_ack`` is a ``reg_clk`` flop that
+``reg_rst_n`` clears at once. A fifth reset synchronizer on ``reg_clk``, fed by
+``rst_n``, stops it from rising and lowers it at the next edge. The slice RTL
+is unchanged.
 
 The slice outline was derived from the netlist at the freeze (40,215 cells).
 Synthesis reads the slice port budgets, and after the one budget revision
