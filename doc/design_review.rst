@@ -309,8 +309,9 @@ Mutants that the top-level bench does not catch
 
 A release counts the slice's mutants that the top-level bench catches alone. In
 the slice's draw on the RTL without the directory's stale-fill state, it
-catches 26 of the 30 mutants and 19 of the 20 in control logic. The table gives
-our answer for each of the others. Line numbers are those of that RTL.
+catches 26 of the 30 mutants and 18 of the 20 in control logic (run 20). The
+table gives our answer for each of the others. Line numbers are those of that
+RTL.
 
 .. list-table::
    :header-rows: 1
@@ -357,6 +358,15 @@ our answer for each of the others. Line numbers are those of that RTL.
        the order of a slice's requests or a pixel. The workload run with this
        mutant gives the same rate as without it (1.9012 with the bench of
        release 1.0, 1.9009 with that of run 14) and passes.
+   * - ``warp_block_walk.sv:35``, bit 6 of the corner walk's next column
+       inverted (control draw)
+     - Caught by the slice bench's run that starts its frame 201 cycles after
+       reset instead of 200. The fault flips the bit at every edge, and the
+       corner pass reads the column only at a box handoff. With frame start
+       200 cycles after reset every handoff falls at an edge where the column
+       reads true. One cycle later column 25 reads as 89, so the band wraps
+       after 26 blocks and band 0 requests a wrong tile. The top-level
+       bench starts its frames at the parity that hides the fault.
    * - ``warp_tile_dir.sv:177``, the directory state is not cleared by
        ``rst_n`` (control draw)
      - No allowed input tells it apart. Frame start sets every entry invalid

@@ -120,12 +120,14 @@ what = "unread_input"
 names = ["slice_id[2]"]
 reason = "a slice works alike for both eyes, since the spine gives each eye its own vertex bus and tags its requests; the eye bit stays on the port so that one master serves all eight"
 
-# The slice alone from frame start through band 37, so that both passes reach mesh cell row 3
+# The slice alone from frame start through band 37, so that both passes reach
+# mesh cell row 3. The third run starts its frame one cycle later, at the other
+# parity of the cycles since reset, which the top-level bench does not choose.
 [[extra_bench]]
 top = "warp_slice_tb"
 files = ["tb/warp_bench_pkg.sv", "tb/warp_slice_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=lens +strip=0 +seed=1", "+test=alias +strip=3 +latency=150 +seed=2"]
+plusargs = ["+test=lens +strip=0 +seed=1", "+test=alias +strip=3 +latency=150 +seed=2", "+test=lens +strip=1 +bands=4 +quiet=201 +seed=3"]
 
 # Hand-off views, written by make handoff and committed by make views
 [[rebuilt]]

@@ -2,7 +2,6 @@ module warp_slice_tb;
   import warp_bench_pkg::*;
 
   localparam int RESET_CYCLES = 16;
-  localparam int QUIET_CYCLES = 200;
   localparam int MESH_ROWS = 31;                 // rows 0 to 30 are sent
   localparam int BANDS_PER_CELL = 12;
   localparam int PROGRESS_LIMIT = 20000;         // cycles without a pixel before the bench gives up
@@ -97,6 +96,7 @@ module warp_slice_tb;
   int image = 0;
   int bands = 38;
   int latency = 24;
+  int quiet = 200;                               // cycles from the release of rst_n to frame start
   int jitter = 8;
   int gap_percent = 5;
   int ready_percent = 90;
@@ -355,6 +355,7 @@ module warp_slice_tb;
     void'($value$plusargs("strip=%d", strip));
     void'($value$plusargs("bands=%d", bands));
     void'($value$plusargs("latency=%d", latency));
+    void'($value$plusargs("quiet=%d", quiet));
     case (name)
       "lens": begin
         eye = 0;
@@ -380,7 +381,7 @@ module warp_slice_tb;
     // reset, and quiet outputs until frame start
     repeat (RESET_CYCLES) @(negedge clk);
     rst_n = 1'b1;
-    repeat (QUIET_CYCLES) @(negedge clk);
+    repeat (quiet) @(negedge clk);
 
     walk_restart();
     vtx_frame_start = 1'b1;
