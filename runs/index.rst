@@ -37,6 +37,8 @@ run  level       commit   stage      WNS (ps)        TNS (ns)   hold (ps)  overf
 18   skoll_warp  b52f422  sign-off   +8.3            0          +13.8      n/a       0      375,879
 19   warp_slice  063f6c9  sign-off   +22.7           0          +13.6      n/a       0      35,200
 19   skoll_warp  063f6c9  sign-off   +14.0           0          +14.0      n/a       0      375,879
+20   warp_slice  abda0a2  sign-off   +22.7           0          +13.6      n/a       0      35,200
+20   skoll_warp  abda0a2  sign-off   +18.0           0          +14.0      n/a       0      375,879
 ===  ==========  =======  =========  ==============  =========  =========  ========  =====  =========
 
 Placement figures are before and after the placement repair stage, and
@@ -103,3 +105,9 @@ Records
   build of 063f6c9 by one ``make signoff`` in a fresh clone, with both whole
   runs SIGNOFF PASS, the release runs and the flow's deck over the new top
   layout.
+- ``20-register-ack.rst``: the register port's acknowledge held to ``reg_clk``
+  edges around ``rst_n`` (3ed0c4c), the bench's register driver sampling at
+  rising edges, the run that fails on the RTL before it, a slice bench run
+  that catches a control mutant at the other frame-start parity, and the build
+  of abda0a2 by one ``make signoff`` in a fresh clone, with both whole runs
+  SIGNOFF PASS.
