@@ -145,29 +145,30 @@ scan out  102.3  189.8  335.4  487.0  97.5  203.6  358.6  516.3
 Flat slack of the current build
 -------------------------------
 
-The build of 063f6c9 (run 19, the register port's mended handshake) was timed
-flat by ``make flat-timing`` with the same budgets, on the routed netlists and
-the flow's SPEF files with propagated clocks. Every slice port group meets
-setup and hold in all eight contexts, at SS and FF, in func and in shift. The
-worst setup margin of a port group is 196.4 ps (fill in, l2) and the worst hold
-margin 31.0 ps (scan in, r0, at FF). The worst paths overall are inside a slice
-(setup +17.4 ps at SS) and inside the top (hold +11.5 ps at FF). The slice's
-netlist is release 1.1's; the groups moved with the top's new layout. The
-tables below are printed by ``python3 tests/budget_revision.py --contexts``.
+The build of abda0a2 (run 20, the register port's acknowledge held to
+``reg_clk`` edges) was timed flat by ``make flat-timing`` with the same budgets,
+on the routed netlists and the flow's SPEF files with propagated clocks. Every
+slice port group meets setup and hold in all eight contexts, at SS and FF, in
+func and in shift. The worst setup margin of a port group is 231.2 ps (fill in,
+l2) and the worst hold margin 30.3 ps (scan in, r0, at FF). The worst paths
+overall are inside a slice (setup +17.4 ps at SS) and inside the top (hold
++12.6 ps at FF). The slice's netlist is release 1.1's; the groups moved with
+the top's new layout. The tables below are printed by ``python3
+tests/budget_revision.py --contexts``.
 
 Setup at SS, func (ps)
 
 ========  =====  =====  =====  =====  =====  =====  =====  =====
 group     l0     l1     l2     l3     r0     r1     r2     r3
 ========  =====  =====  =====  =====  =====  =====  =====  =====
-fill in   261.1  224.4  196.4  303.5  266.1  210.7  251.1  293.4
-vtx in    557.9  523.8  553.2  566.1  574.9  551.6  546.9  568.9
-vtx out   615.5  618.5  631.3  596.0  626.6  619.7  632.7  621.6
-treq in   399.4  411.0  422.2  420.9  443.6  446.4  417.3  430.1
-treq out  551.4  563.9  549.2  553.3  559.5  553.2  568.5  546.9
-px in     561.5  563.3  545.2  601.2  607.1  576.4  530.4  581.3
-px out    549.6  571.3  555.8  553.8  560.6  552.9  568.9  546.9
-rst_n in  457.3  361.3  422.3  432.3  456.5  483.3  319.9  510.6
+fill in   274.7  231.7  231.2  277.3  318.5  262.9  264.5  305.2
+vtx in    563.0  543.3  555.9  556.9  586.6  555.7  558.3  566.3
+vtx out   607.7  557.5  630.2  601.6  626.1  621.0  632.6  626.5
+treq in   416.0  426.4  420.0  407.9  403.8  418.0  417.6  424.3
+treq out  560.2  536.7  551.1  553.3  574.3  545.7  557.9  560.2
+px in     579.7  573.8  580.5  589.6  606.5  567.2  575.6  584.6
+px out    551.6  549.3  569.7  561.3  579.8  555.6  561.8  578.3
+rst_n in  462.8  520.9  456.3  418.6  454.7  393.1  477.4  429.1
 ========  =====  =====  =====  =====  =====  =====  =====  =====
 
 Hold at FF, func (ps)
@@ -175,14 +176,14 @@ Hold at FF, func (ps)
 ========  =====  =====  =====  =====  =====  =====  =====  =====
 group     l0     l1     l2     l3     r0     r1     r2     r3
 ========  =====  =====  =====  =====  =====  =====  =====  =====
-fill in   91.4   82.5   83.9   81.8   70.2   69.5   78.5   73.3
-vtx in    53.8   54.9   52.6   44.6   52.8   49.4   46.5   45.9
-vtx out   44.5   51.5   37.9   55.5   44.4   48.0   39.7   43.4
-treq in   111.3  103.2  104.1  101.3  89.5   86.5   97.7   96.7
-treq out  36.8   34.6   37.6   38.0   32.8   37.2   31.2   41.2
-px in     67.0   73.9   77.5   56.0   51.4   70.0   69.7   55.9
-px out    43.1   37.3   33.2   47.4   34.3   35.1   31.9   45.2
-rst_n in  130.2  174.7  147.0  139.7  128.3  114.3  195.9  104.7
-scan in   32.8   83.6   282.6  417.1  31.0   104.4  245.8  409.5
-scan out  105.9  228.1  377.1  548.2  100.9  250.0  360.2  497.7
+fill in   84.1   85.5   78.5   98.2   62.9   70.9   73.0   67.6
+vtx in    43.7   53.2   51.5   48.6   40.2   49.1   55.3   43.0
+vtx out   52.1   75.7   40.3   55.3   46.8   43.4   41.7   46.2
+treq in   104.8  100.4  97.9   108.0  106.5  100.2  98.1   95.9
+treq out  33.1   42.1   36.9   31.9   30.7   38.2   40.7   34.5
+px in     53.5   69.2   60.8   67.3   52.9   72.8   62.2   55.1
+px out    33.6   42.7   32.9   39.4   32.4   36.3   31.3   30.4
+rst_n in  125.7  103.2  130.4  142.8  132.5  159.3  115.4  137.5
+scan in   31.4   118.6  253.9  395.6  30.3   96.1   271.6  419.0
+scan out  111.4  209.4  397.2  489.3  103.4  201.0  361.8  514.6
 ========  =====  =====  =====  =====  =====  =====  =====  =====

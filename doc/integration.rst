@@ -4,7 +4,7 @@ Skoll-WARP integration notes
 The chip places Skoll-WARP as one hard block, the top level ``skoll_warp``,
 343.062 x 1095.660 um. The block holds the spine and eight copies of one
 hardened warp slice (``warp_slice``, 132.894 x 264.870 um), four on each side
-of the spine. Every figure below comes from the build of 063f6c9 (run 19,
+of the spine. Every figure below comes from the build of abda0a2 (run 20,
 made by ``make signoff`` in a fresh clone) and its whole sign-off runs,
 unless another run is named.
 
@@ -135,8 +135,8 @@ gives 154 VDD bumps (7 columns, 22 rows), each over two VDD M9 straps, and
 ``flow/scripts/bump_sources.py`` writes the plan from the routed DEF as
 sign-off's power sources (``signoff/skoll_warp_bumps.toml``), three points
 along each strap under a pad. With these sources the top's static drop was
-1.03% on VDD and 1.37% on VSS, within the top's share of 1.7%, and the
-slice's own was 0.58% on each rail, within its 0.8%. Both rest on the
+1.14% on VDD and 1.51% on VSS, within the top's share of 1.7%, and the
+slice's own was 0.56% on each rail, within its 0.8%. Both rest on the
 specification's estimates of the banks' and mesh memories' power.
 The chip's bumps must land on the same straps, at this pitch or finer.
 
@@ -154,27 +154,27 @@ corner was not reported.
 ========  ===========  ======  =========  =====  =====  =====  =========
 ports     clock        corner  registers  min    mean   max    from mean
 ========  ===========  ======  =========  =====  =====  =====  =========
-``fab_``  ``clk``      SS      645        692.5  697.3  703.2  5.9
-``fab_``  ``clk``      FF      645        472.6  477.4  480.9  4.8
-``pix_``  ``clk``      SS      241        699.4  702.2  705.2  3.1
-``pix_``  ``clk``      FF      241        479.1  482.1  484.3  3.0
-``csr_``  ``reg_clk``  SS      78         107.6  109.0  109.9  1.3
-``csr_``  ``reg_clk``  FF      78         62.2   63.3   64.1   1.1
+``fab_``  ``clk``      SS      645        708.4  712.3  717.9  5.5
+``fab_``  ``clk``      FF      645        487.1  490.7  494.2  3.6
+``pix_``  ``clk``      SS      243        696.5  703.4  708.5  6.9
+``pix_``  ``clk``      FF      243        480.6  483.5  485.6  2.9
+``csr_``  ``reg_clk``  SS      78         85.5   86.4   88.9   2.5
+``csr_``  ``reg_clk``  FF      78         50.1   50.8   52.4   1.5
 ========  ===========  ======  =========  =====  =====  =====  =========
 
 Latency is in ps from the clock pin to the registers behind each port group.
 The last column gives the farthest register from the group's mean. The
-figures are those of the build of 063f6c9 (run 19).
+figures are those of the build of abda0a2 (run 20).
 
 The trunk has one tap for each slice row. The mean latency of a row's spine
-registers is 699.6, 709.3, 700.4 and 701.4 ps at SS from the north, and the
-two slices of a row receive their clock within 3.0 ps of each other. Over all
+registers is 713.4, 719.2, 712.9 and 705.5 ps at SS from the north, and the
+two slices of a row receive their clock within 3.9 ps of each other. Over all
 ``clk`` registers of the spine and the slices (with the slice's insertion
 delay of 268.4 ps at SS and 164.7 ps at FF from its views), the latency runs
-from 680.8 to 726.0 ps at SS (45.2 ps of skew) and from 470.8 to 501.7 ps at
-FF (30.9 ps). The chip sees the latency in the top's Liberty as
-clock-to-output: ``fab_req_valid`` leaves 812 to 816 ps after ``clk`` at SS
-and 535 ps at FF (late arcs, at the least load and clock slew of the
+from 688.9 to 729.6 ps at SS (40.7 ps of skew) and from 479.6 to 517.0 ps at
+FF (37.3 ps). The chip sees the latency in the top's Liberty as
+clock-to-output: ``fab_req_valid`` leaves 819 to 824 ps after ``clk`` at SS
+and 547 ps at FF (late arcs, at the least load and clock slew of the
 tables).
 
 Resets
@@ -245,12 +245,12 @@ block's registers, not from the clock pin: the constraints name the register
 whose arrival is nearest the mean as the reference pin. They pick it each
 time they are read, on the database and parasitics then loaded, so two
 sessions can name different registers of nearly equal arrival. In the
-build of 063f6c9 the hand-off SDC names
-``u_px_pipe1_r3.g_data.data_q[32]$_DFF_P_/CLK`` for ``clk`` and
-``u_csr.csr_rdata[16]$_SDFFE_PP0P_/CLK`` for ``reg_clk`` at the top, and
+build of abda0a2 the hand-off SDC names
+``u_vtx_pipe_r0.g_data.data_q[12]$_DFF_P_/CLK`` for ``clk`` and
+``u_csr.port_wdata[0]$_DFFE_PP_/CLK`` for ``reg_clk`` at the top, and
 ``u_dir.hi_ty[7]$_DFFE_PP_/CLK`` in the slice. The layout's final step had
-named ``u_fill_router.fill_data[123]$_DFF_P_/CLK``,
-``u_csr.csr_rdata[13]$_SDFFE_PP0P_/CLK`` and
+named ``u_treq_pipe2_l2.g_data.data_q[2]$_DFF_P_/CLK``,
+``u_csr.port_wdata[0]$_DFFE_PP_/CLK`` and
 ``u_interp.g_store_slot[1].g_store_column[7].vertex[86]$_DFF_P_/CLK``. The outside
 time is thus measured against a clock that arrives some 700 ps (SS) after the
 ``clk`` pin, as in the latency table above. The chip's registers at
@@ -263,7 +263,7 @@ name a slice register that arrives earlier than the top's own reference
 (12.8 ps at FF in release 1.1, run 17). The
 ``clk`` inputs then read their hold that much worse than the top alone. The
 layout's final hold repair gives these inputs 10 ps more hold margin for
-this reason, and flat timing reads +11.5 ps for the top's own hold at FF.
+this reason, and flat timing reads +12.6 ps for the top's own hold at FF.
 
 ============================================  ===========  ============  ============
 top ports                                     clock        outside, max  outside, min
@@ -306,8 +306,8 @@ Hand-off files
 and a read-back of every LEF and Liberty in OpenROAD). Each timing view and
 each mode's constraints are written in a session of its own, and the timing
 views are written without port drivers, which would otherwise count into
-every arc. A view that cannot be written stops the target. It took 0.6 min
-for both levels in run 19, checks included.
+every arc. A view that cannot be written stops the target. It took 0.9 min
+for both levels in run 20, checks included.
 
 The LEF and Liberty views of both levels are also committed, in
 ``views/LEVEL/``. ``make views`` copies them from ``build/handoff/`` after a
@@ -340,7 +340,7 @@ of the final layout, and sign-off also extracts a single set for every corner.
 Sign-off
 --------
 
-Both levels' whole sign-off runs in the build of 063f6c9 are SIGNOFF PASS,
+Both levels' whole sign-off runs in the build of abda0a2 are SIGNOFF PASS,
 the top's DRC with no marker judged. The slice grid's vias onto the banks'
 M4 supply pins give each cut a pad of the minimum height, which is legal
 where the banks' pins are not drawn, so a parent that places the slice GDS
@@ -359,7 +359,8 @@ The sign-off runs leave some things out, and say so in their notes:
 - DRC runs on a fifth of the die's 10 um windows (76 of 378 in the slice,
   770 of 3,850 at the top), and markers in rules that stock blocks also
   break are not judged. The flow's own deck, run over pieces of the GDS,
-  judged every window of both levels.
+  judged every window of the slice's layout and of the top's layout of
+  run 19. The top's layout of this build was not run in pieces.
 - The kit has no LVS deck. The GDS's metal and vias are traced to the cells'
   pins, and no device is extracted.
 - The memories' timing views are typical only, and their power is the

@@ -14,52 +14,54 @@ register port.
 The picture is the routed top level, with the slices as their abstracts
 (`make -f tools/pnr.mk picture-skoll_warp PICTURE_SOURCE=build/skoll_warp/final.def PICTURE_PNG=doc/images/skoll_warp_routed.png PICTURE_WIDTH=240`).
 
-**Status: the build of 063f6c9, signed off in its whole runs.** It mends
-the register port's handshake around `rst_n` (run 19), after release 1.2
-(b52f422). Every figure below comes from one build of 063f6c9, made by `make
-signoff SIGNOFF_FLAGS=--record` as one command in a fresh clone with an empty
-build folder (`runs/19-register-port.rst`), unless the row names another run;
-the figures of releases 1.0 to 1.2 stay in `runs/11-release.rst`,
+**Status: the build of abda0a2, signed off in its whole runs.** It holds the
+register port's acknowledge to `reg_clk` edges around `rst_n` (run 20), after
+release 1.2 (b52f422). Every figure below comes from one build of abda0a2,
+made by `make signoff SIGNOFF_FLAGS=--record` as one command in a fresh clone
+with an empty build folder (`runs/20-register-ack.rst`), unless the row names
+another run; the figures of releases 1.0 to 1.2 stay in `runs/11-release.rst`,
 `runs/16-release-1-1.rst`, `runs/17-release-1-1.rst` and
 `runs/18-release-1-2.rst`. The RTL is frozen at 618cb7f (Skoll-WARP
 specification, RTL freeze), apart from the later fixes named there, the latest
-being the register port's handshake (0c6e378): `csr_ack` is cleared at the
-assertion of either reset, an access whose `csr_ack` had not risen is done
-once after the release on the reset state, and one already acknowledged is
-complete. The change was laid out again from synthesis, so no ECO script or
-patch was written for it. Both levels' whole sign-off
-runs are SIGNOFF PASS, the top's DRC judging no marker, and all 15 steps of
-the build pass, flat timing in all eight contexts among them. Both levels' release runs
+being the register port's acknowledge (3ed0c4c): `rst_n` stops `csr_ack` from
+rising and lowers it at the next `reg_clk` edge but never clears it between
+edges, so a requester on `reg_clk` sees every acknowledge, an access whose
+`csr_ack` had not risen is done once after the release on the reset state,
+and one acknowledged is complete. The change was laid out again from
+synthesis, so no ECO script or patch was written for it, and none from
+earlier changes is left in the tree. Both levels' whole sign-off runs are
+SIGNOFF PASS, the top's DRC judging no marker, and all 15 steps of the build
+pass, flat timing in all eight contexts among them. Both levels' release runs
 (`signoff run --release`) on this build are SIGNOFF PASS as well.
 What stays open stands in `signoff/pending`.
 
 ## Targets and results
 
-Every figure is from the build of 063f6c9 and its whole sign-off
+Every figure is from the build of abda0a2 and its whole sign-off
 runs (slice and top, `runs/signoff.csv`), unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS (0.63 V, 100 C) | 909 ps | worst setup slack in sign-off: slice +22.7 ps, top +14.0 ps (extracted parasitics, propagated clocks, 5% derates, 30 ps uncertainty; the top with the slice's timing views) | whole sign-off runs |
+| clock at SS (0.63 V, 100 C) | 909 ps | worst setup slack in sign-off: slice +22.7 ps, top +18.0 ps (extracted parasitics, propagated clocks, 5% derates, 30 ps uncertainty; the top with the slice's timing views) | whole sign-off runs |
 | hold at FF | no violation at FF | slice +13.6 ps, top +14.0 ps in sign-off | whole sign-off runs |
-| flat timing, eight contexts | every slice port group met in all eight contexts | every slice port group, the slices' own paths and the top's own paths met in all eight contexts (worst: the slices' own setup +17.4 ps, the top's own hold at FF +11.5 ps, a port group's setup +196.4 ps and hold +31.0 ps) | `make flat-timing` in the build |
+| flat timing, eight contexts | every slice port group met in all eight contexts | every slice port group, the slices' own paths and the top's own paths met in all eight contexts (worst: the slices' own setup +17.4 ps, the top's own hold at FF +12.6 ps, a port group's setup +231.2 ps and hold +30.3 ps) | `make flat-timing` in the build |
 | budget revision | exactly one, from flat port slack | done once from flat run 1 (9ea66b7); the Slice port budgets note gives the slack per port group in each context of this build | the build |
-| modes | func and shift, full scan, clock gating | both modes constrained; every flop of both levels on a chain, the fifteen that clear asynchronously behind scan muxes; slice 8 chains of 1,613 to 1,934 flops, top 4 `clk` chains of 1,810 to 1,963 and one `reg_clk` chain of 84; shift through all 69 chains simulated on the routed netlists with both resets asserted | `make scan-shift` in the build |
+| modes | func and shift, full scan, clock gating | both modes constrained; every flop of both levels on a chain, the fifteen that clear asynchronously behind scan muxes; slice 8 chains of 1,613 to 1,934 flops, top 4 `clk` chains of 1,874 to 1,904 and one `reg_clk` chain of 84; shift through all 69 chains simulated on the routed netlists with both resets asserted | `make scan-shift` in the build |
 | starting utilization | 53% in each slice | 52.7% of the frozen outline (132.894 x 264.870 um) under cells, taps and banks; 59.3% after routing | `make check-layout`, slice sign-off |
 | slice outline | aspect 1.5 to 2, long edge on the spine, pins on that edge | aspect 1.99, all 510 signal pins on the east edge on M4 and M6 | `make check-layout` |
 | channels between slices | at most 12 um | 12.0 um, as placed by the floorplan | `make check-layout` |
 | M6 reservation | a third of the tracks over each slice | six bands of 14.6 um, 33% of the slice height, free of slice and top metal | `make check-layout` |
-| SLVT share | at most 28% of cells | slice 13.5%, top 15.3% (routed layouts) | `make check-layout` |
-| static IR drop | 2.5% per rail (0.8% slice, 1.7% top) | slice 0.58% on each rail; top 1.03% VDD, 1.37% VSS | whole sign-off runs |
-| sustained rate | at least 1.9 pixels a cycle over one band of both eyes | 1.9009 (1.9142 with a 200-cycle fabric), on a frame enabled after the post-reset drain | sign-off bench |
+| SLVT share | at most 28% of cells | slice 13.5%, top 16.0% (routed layouts) | `make check-layout` |
+| static IR drop | 2.5% per rail (0.8% slice, 1.7% top) | slice 0.56% on each rail; top 1.14% VDD, 1.51% VSS | whole sign-off runs |
+| sustained rate | at least 1.9 pixels a cycle over one band of both eyes | 1.9011 (1.9134 with a 200-cycle fabric), on a frame enabled after the post-reset drain | sign-off bench |
 | fill latency | at most 9 cycles | 8, every slice, beats in all four slot phases | `make latency` |
 | output latency | at most 6 cycles | 5, every slice | `make latency` |
-| cells | about 206,000 in all | 342,629 synthesized over all levels (a slice of 40,503 and a top of 18,605) | whole sign-off runs |
-| mutants | 26 of 30, 14 of 20 in control logic | slice 27 of 30 and 19 of 20 with the slice bench, 26 of 30 and 18 of 20 by the top-level bench alone (release run); top 27 of 30 and 20 of 20 | whole sign-off runs, slice release run |
-| bench time | 40 s aim for all runs of a level | slice 22.5 s, top 19.7 s, with the frame-end run and other runs on the same cores | whole sign-off runs |
-| DRC windows | the slice's: 90% judged at least once | slice 378 of 378 (100%) by the flow's deck in pieces and sign-off together, 76 (20.1%) by sign-off alone; top 3,850 of 3,850 (100%) by the flow's deck on this layout (2,860 windows beside the spine and 990 on it, in 308 pieces), 770 by sign-off's whole run; no marker beyond a stock block's | `runs/19-register-port.rst`, `runs/18-slice-drc-windows.csv` |
+| cells | about 206,000 in all | 342,663 synthesized over all levels (a slice of 40,503 and a top of 18,639) | whole sign-off runs |
+| mutants | 26 of 30, 14 of 20 in control logic | slice 27 of 30 and 19 of 20 with the slice bench (18 of 20 in the whole run, before the slice bench's run of 3f357be), 26 of 30 and 18 of 20 by the top-level bench alone (release run); top 27 of 30 and 20 of 20 | whole sign-off runs, slice `--only bench,coverage,mutants` at 3f357be, slice release run |
+| bench time | 40 s aim for all runs of a level | slice 22.1 s, top 24.4 s, with the frame-end run and other runs on the same cores | whole sign-off runs |
+| DRC windows | the slice's: 90% judged at least once | slice 378 of 378 (100%) by the flow's deck in pieces and sign-off together, 76 (20.1%) by sign-off alone; top 770 of 3,850 by sign-off's whole run on this layout, and all 3,850 by the flow's deck in 308 pieces on run 19's layout, not run again on this one; no marker beyond a stock block's | whole sign-off runs, `runs/19-register-port.rst`, `runs/18-slice-drc-windows.csv` |
 | sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks) | whole sign-off runs |
-| release bars | `signoff run --release` passes | slice SIGNOFF PASS, 30 checks (mutants 26 of 30 and 18 of 20, coverage 99.4% and 99.0%, by the top-level bench alone); top SIGNOFF PASS, 31 checks (mutants 27 of 30 and 20 of 20, coverage 99.3% and 98.8%, DRC with no judged marker), both with the record check | release runs, `runs/19-register-port.rst` |
+| release bars | `signoff run --release` passes | slice SIGNOFF PASS, 30 checks (mutants 26 of 30 and 18 of 20, coverage 99.4% and 99.0%, by the top-level bench alone); top SIGNOFF PASS, 31 checks (mutants 27 of 30 and 20 of 20, coverage 99.3% and 98.8%, DRC with no judged marker), both with the record check | release runs, `runs/20-register-ack.rst` |
 
 The cell count is far above the plan's estimate: registers are most of it
 (14,469 in each slice and 7,624 in the top), see `runs/01-first-synthesis.rst`.
@@ -76,15 +78,17 @@ trees, routed and written to GDS; flat timing in all eight contexts and the
 one budget revision; scan shift and four-state reset simulations on the
 routed netlists; the frame-end test; CI with coverage; the hand-off views and
 the integration notes; both levels' whole sign-off runs (SIGNOFF PASS) in the
-build of 063f6c9; a build that repeats exactly in two clean folders; the
+build of abda0a2; a build that repeats exactly in two clean folders; the
 review of the architecture changes since the plan review (Skoll-WARP plan
 review, A1 to A5); a directed run that loads every vertex that it reads; a
 check of common path pessimism removal in every session that repairs or
 reports timing; bank vias whose M4 pads are legal without the banks' layout,
 so that the top's DRC passes; every flop of both levels on a scan chain; the
-flow's DRC deck over every window of the slice and the top; the register
-port's handshake around `rst_n`, with a bench run (`+test=register_resets`) that fails on the
-RTL before the change; the documents' answers on the register port's bounds,
+flow's DRC deck over every window of the slice and of run 19's top layout; the
+register port's handshake around `rst_n`, with a bench run
+(`+test=register_resets`) that fails on the RTL before each of its two changes
+and a register driver that samples `csr_ack` at rising edges of `reg_clk`; the
+documents' answers on the register port's bounds,
 the fabric request, the drain, `SPAN_ERR` and the prefetch box.
 
 Open: nothing beyond `signoff/pending`.
@@ -97,8 +101,9 @@ clear).
 Known weaknesses: equivalence and the rtl check compare with `scan_en` at 0
 only, and 448 of the slice's 44,669 compare points rest on random simulation;
 sign-off's DRC judges a fifth of a die's windows a run, so at both levels
-the flow's own deck in pieces stands in for the rest, and the window count
-cannot place the top's sign-off windows, so the top's union with them is not
+the flow's own deck in pieces stands in for the rest (at the top on run 19's
+layout only, since it was not run on this one), and the window count cannot
+place the top's sign-off windows, so the top's union with them is not
 counted;
 over the banks the flow's deck still finds 67 markers of two stock rules,
 M5.S.5 and V5.M6.AUX.2, which sign-off excuses and which were not taken up;
@@ -121,7 +126,7 @@ earlier than the top alone does, so the top's final hold repair gives those
 inputs 10 ps more margin, which took the top's setup from +22.1 ps to +14.6 ps
 (`runs/17-release-1-1.rst`); the bench time is a sum of run times on shared
 cores, and varies with the load (the top's read 42.5 s in release 1.1's build,
-34.1 s in release 1.2's and 19.7 s in this one).
+34.1 s in release 1.2's, 19.7 s in run 19's and 24.4 s in this one).
 
 ## Hand-off
 
