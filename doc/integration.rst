@@ -359,8 +359,7 @@ The sign-off runs leave some things out, and say so in their notes:
 - DRC runs on a fifth of the die's 10 um windows (76 of 378 in the slice,
   770 of 3,850 at the top), and markers in rules that stock blocks also
   break are not judged. The flow's own deck, run over pieces of the GDS,
-  judged every window of the slice's layout and of the top's layout of
-  run 19. The top's layout of this build was not run in pieces.
+  judged every window of both levels.
 - The kit has no LVS deck. The GDS's metal and vias are traced to the cells'
   pins, and no device is extracted.
 - The memories' timing views are typical only, and their power is the

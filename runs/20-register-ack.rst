@@ -227,14 +227,26 @@ DRC windows
 -----------
 
 Sign-off's whole top run judged its 770 windows of this layout with no
-marker. The flow's deck in pieces, which judged all 3,850 windows of run 19's
-layout, was not run on this one. The slice's layout is unchanged, so its 378
-windows stay judged by run 18's pieces (``runs/18-slice-drc-windows.csv``).
+marker. The flow's deck then ran over pieces of this layout on the release
+clone's build, after the release runs and alone (``make drc-sides-skoll_warp
+drc-spine-skoll_warp DECK_JOBS=13``), and judged the markers inside each piece
+against the rules that both whole runs of this build list as broken by stock
+blocks:
+
+- 224 blocks of four by four windows beside the spine, with the slices' own
+  layout left out (2,860 windows), in 1.8 min: only V5.M6.AUX.2 (48),
+  V6.M7.AUX.2 (5,999) and V7.M8.AUX.2 (31,794), PASS.
+- All 84 blocks on the spine (990 windows), 14:07 to 15:02: markers of 17
+  stock rules, most of them V7.M8.AUX.2 (11,109), M4.S.5 (5,680) and M5.S.5
+  (3,398), PASS.
+
+So the flow's deck has judged all 3,850 of the top's windows on this layout
+too. The slice's layout is unchanged, so its 378 windows stay judged by run
+18's pieces (``runs/18-slice-drc-windows.csv``).
 
 Not run or not met
 ------------------
 
-- The flow's deck in pieces on this top layout.
 - The union count of the top's windows with sign-off's
   (``tests/drc_windows.py`` still cannot place the top's sign-off windows).
 - The 67 markers of M5.S.5 and V5.M6.AUX.2 over the slice's bank outlines,

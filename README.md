@@ -59,7 +59,7 @@ runs (slice and top, `runs/signoff.csv`), unless the row names another run.
 | cells | about 206,000 in all | 342,663 synthesized over all levels (a slice of 40,503 and a top of 18,639) | whole sign-off runs |
 | mutants | 26 of 30, 14 of 20 in control logic | slice 27 of 30 and 19 of 20 with the slice bench (18 of 20 in the whole run, before the slice bench's run of 3f357be), 26 of 30 and 18 of 20 by the top-level bench alone (release run); top 27 of 30 and 20 of 20 | whole sign-off runs, slice `--only bench,coverage,mutants` at 3f357be, slice release run |
 | bench time | 40 s aim for all runs of a level | slice 22.1 s, top 24.4 s, with the frame-end run and other runs on the same cores | whole sign-off runs |
-| DRC windows | the slice's: 90% judged at least once | slice 378 of 378 (100%) by the flow's deck in pieces and sign-off together, 76 (20.1%) by sign-off alone; top 770 of 3,850 by sign-off's whole run on this layout, and all 3,850 by the flow's deck in 308 pieces on run 19's layout, not run again on this one; no marker beyond a stock block's | whole sign-off runs, `runs/19-register-port.rst`, `runs/18-slice-drc-windows.csv` |
+| DRC windows | the slice's: 90% judged at least once | slice 378 of 378 (100%) by the flow's deck in pieces and sign-off together, 76 (20.1%) by sign-off alone; top 3,850 of 3,850 (100%) by the flow's deck on this layout (2,860 windows beside the spine and 990 on it, in 308 pieces), 770 by sign-off's whole run; no marker beyond a stock block's | `runs/20-register-ack.rst`, `runs/18-slice-drc-windows.csv` |
 | sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks) | whole sign-off runs |
 | release bars | `signoff run --release` passes | slice SIGNOFF PASS, 30 checks (mutants 26 of 30 and 18 of 20, coverage 99.4% and 99.0%, by the top-level bench alone); top SIGNOFF PASS, 31 checks (mutants 27 of 30 and 20 of 20, coverage 99.3% and 98.8%, DRC with no judged marker), both with the record check | release runs, `runs/20-register-ack.rst` |
 
@@ -84,7 +84,7 @@ review, A1 to A5); a directed run that loads every vertex that it reads; a
 check of common path pessimism removal in every session that repairs or
 reports timing; bank vias whose M4 pads are legal without the banks' layout,
 so that the top's DRC passes; every flop of both levels on a scan chain; the
-flow's DRC deck over every window of the slice and of run 19's top layout; the
+flow's DRC deck over every window of the slice and the top; the
 register port's handshake around `rst_n`, with a bench run
 (`+test=register_resets`) that fails on the RTL before each of its two changes
 and a register driver that samples `csr_ack` at rising edges of `reg_clk`; the
@@ -101,9 +101,8 @@ clear).
 Known weaknesses: equivalence and the rtl check compare with `scan_en` at 0
 only, and 448 of the slice's 44,669 compare points rest on random simulation;
 sign-off's DRC judges a fifth of a die's windows a run, so at both levels
-the flow's own deck in pieces stands in for the rest (at the top on run 19's
-layout only, since it was not run on this one), and the window count cannot
-place the top's sign-off windows, so the top's union with them is not
+the flow's own deck in pieces stands in for the rest, and the window count
+cannot place the top's sign-off windows, so the top's union with them is not
 counted;
 over the banks the flow's deck still finds 67 markers of two stock rules,
 M5.S.5 and V5.M6.AUX.2, which sign-off excuses and which were not taken up;
